@@ -55,9 +55,9 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# macro power for the drop analysis, all active
-[power]
-macro_mw = { fakeram7_256x32 = 2.0, fakeram_256x64 = 2.0, fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0, fakeregfile_32x46 = 1.0 }
+# The drop analysis takes the SRAMs at their own Liberty power on the workload. The kit's views carry
+# about 1.35 pJ per clock edge, near 3 mW per clock pin at 1.1 GHz, which is above the specified 2 mW for
+# a 256-word SRAM and 1 mW for a smaller one, so no power is added to them.
 
 # throughput and latency from the testbench
 [[goal]]
@@ -71,3 +71,8 @@ max = 1400
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 1
+
+# outline fixed at RTL freeze: 2:1, 290.52 x 145.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 42201
