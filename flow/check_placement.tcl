@@ -73,8 +73,9 @@ verdict slvt_share [expr {$slvt_share <= 25.0}] \
     [dict get $vt_counts R] [dict get $vt_counts L] [dict get $vt_counts SL]]
 
 # macros: orientation, edge, keep-out
-set channel [expr {round(6.0 * $dbu)}]
-set halo [expr {round(1.0 * $dbu)}]
+source [file join [file dirname [info script]] macro_keep_out.tcl]
+set channel [expr {round($macro_pin_channel * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
 set bad_orientation {}
 set off_edge {}
 set keep_outs {}
@@ -119,7 +120,7 @@ foreach inst $cells {
   }
 }
 verdict keep_outs [expr {$intruders == 0}] \
-  "$intruders cells in the 6 um pin channels and 1 um halos[expr {$intruders ? ", such as $example" : ""}]"
+  "$intruders cells in the $macro_pin_channel um pin channels and $macro_halo um halos[expr {$intruders ? ", such as $example" : ""}]"
 
 # pins: side and layer by interface
 set sides {

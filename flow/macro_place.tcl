@@ -11,11 +11,9 @@ set regions {
   {egress MY {u_reorder* u_despread*}}
 }
 
-# The pin side gets 9 um. With 6 um the detailed route left about 500 markers at the pin edge of an IFFT
-# fakeregfile_128x64, where a crowded channel pushed the pin-access wires inward onto the ends of the
-# macro's own M4 supply bars.
-set channel 9.0
-set halo 1.0
+source [file join [file dirname [info script]] macro_keep_out.tcl]
+set channel $macro_pin_channel
+set halo $macro_halo
 set density $::env(PLACE_DENSITY)
 
 set block [ord::get_db_block]
