@@ -114,6 +114,10 @@ symbols *k* and *k*\ +1 after the CEF (symbol 0 is the differential reference), 
 *B* soft bits (``FRAME_BITS``) uses *B*\ +1 symbols. ``sb_frame_start`` is high with the first
 soft bit after a CEF, and ``sb_frame_end`` with soft bit *B*-1.
 
+When the detector value of a soft bit (the scale is in :doc:`plan`) lies outside -128 to 127, the
+soft bit is sent as 127 or -128 and ``STATUS`` bit 4 is set. A value of exactly 127 or -128 is
+sent unchanged and does not set the bit, and a soft bit that is not sent sets nothing.
+
 Each soft bit leaves a fixed number of core cycles after the core cycle in which its symbol's
 last chip left the crossing FIFO, so the latency from the west port to the east port is
 constant to within one core cycle. The figure is in :doc:`plan`.

@@ -11,14 +11,14 @@ sys.path.insert(0, str(MODEL))
 
 import frame
 from coef import equalize, weights
-from despread import despread, soft_bit
+from despread import despread, saturated, soft_bit
 from fft import fft512
 from fixed import saturate, to_unsigned
 from golay import CEF, GA32, GA128, GB128
 from golay_corr import channel_taps
 from ifft import ifft512, package_width
 
-EastEvent = namedtuple("EastEvent", "valid soft frame_start frame_end")
+EastEvent = namedtuple("EastEvent", "valid soft frame_start frame_end saturated", defaults=(False,))
 
 ABORT = EastEvent(False, 0, False, True)
 
@@ -89,7 +89,7 @@ def run(chips, cef_starts, settings, trace=None):
         if symbol.index == 0:
             previous = z
             continue
-        event = EastEvent(True, soft_value(soft_bit(z, previous)), symbol.index == 1, last)
+        event = EastEvent(True, soft_value(soft_bit(z, previous)), symbol.index == 1, last, saturated(z, previous))
         previous = z
         events.append(event)
         record(trace, release, state, symbol, event)

@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "model"))
 
 import pirita_fde
-from despread import despread, soft_bit
+from despread import despread, saturated, soft_bit
 from fixed import to_unsigned
 from golay import CEF, GA32, GA128, GB128
 from golay_corr import channel_taps
@@ -37,6 +37,8 @@ ACTIONS = {"reset_core": 1, "reset_axi": 2, "reset_afe": 3, "reset_all": 4, "sta
 KIND_SOFT = 0
 KIND_CUT = 2
 KIND_SKIP = 3
+STATUS_SATURATED = 4
+STATUS_SLACK_LINES = 64
 
 
 class Frame:
@@ -47,6 +49,7 @@ class Frame:
         self.next_cef = None
         self.data_end = None
         self.bits = []
+        self.clipped = []
         self.effect = None
         self.gap = False
         self.mmse = False
@@ -109,6 +112,10 @@ def build_transmit(case, generator):
         frame.bits = bits
         signs = np.concatenate([stf, CEF, data_symbols(bits)])
         chips = signs * 1j ** ((np.arange(len(signs)) - len(stf)) % 4)
+
+        # a gain step after the CEF scales the data but not the estimate
+        if "data_gain" in spec:
+            chips[len(stf) + CEF_LENGTH:] *= spec["data_gain"]
         fixed_cef = None
         if "cut" in spec:
             fixed_cef = frame.window_end(spec["cut"]["block"]) + spec["cut"]["phase"]
@@ -147,10 +154,11 @@ def receive(pieces, length, case, generator):
 
 
 def soft_bits(chips, frame, count, mmse, noise_var):
-    """soft bits 0..count-1 of one frame from the model's units, without timing"""
+    """soft bits 0..count-1 of one frame from the model's units, without timing, and which of them clipped"""
     taps = channel_taps(chips[frame.cef:frame.cef + CEF_LENGTH + TAP_SPAN])
     weight = pirita_fde.weights(taps, mmse, noise_var)
     values = []
+    clipped = []
     previous = None
     block_chips = None
     for symbol in range(count + 1):
@@ -162,8 +170,9 @@ def soft_bits(chips, frame, count, mmse, noise_var):
         z = despread(block_chips[offset:offset + SYMBOL_LENGTH])
         if previous is not None:
             values.append(pirita_fde.soft_value(soft_bit(z, previous)))
+            clipped.append(saturated(z, previous))
         previous = z
-    return values
+    return values, clipped
 
 
 def frame_soft_count(frame, frame_bits):
@@ -205,15 +214,19 @@ def position_word(frames, spec, frame_bits):
     return frame.end_word(frame_bits) + spec.get("after_end_words", 0)
 
 
-def event_argument(spec):
+def event_argument(spec, saturation=False):
     action = spec["action"]
     if action in ("reset_core", "reset_axi", "reset_afe"):
         return spec.get("delay_ps", 300)
     if action == "reset_all":
         return spec["phase_ps"]
     if action == "status":
-        expected = sum(1 << bit for bit in spec.get("expect_bits", []))
-        mask = sum(1 << bit for bit in spec.get("mask_bits", [0, 1, 2, 3, 5, 6]))
+        # the saturation bit is always compared, with the value the model gives
+        bits = set(spec.get("expect_bits", [])) - {STATUS_SATURATED}
+        if saturation:
+            bits.add(STATUS_SATURATED)
+        expected = sum(1 << bit for bit in bits)
+        mask = sum(1 << bit for bit in set(spec.get("mask_bits", [0, 1, 2, 3, 5, 6])) | {STATUS_SATURATED})
         return expected | mask << 8 | int(spec.get("clear", True)) << 16 | int(spec.get("phase", False)) << 17
     if action == "block_count":
         return spec.get("tolerance", 4)
@@ -268,9 +281,11 @@ def check_model(chips, frames, case, expected_frames, gaps):
                 break
             start = index == 0
             end = index == len(values) - 1
-            if (event.soft, event.frame_start, event.frame_end) != (values[index], start, end) and not aborted:
-                problems.append(f"frame {frame.number} bit {index}: model {event.soft} "
-                                f"{event.frame_start:d}{event.frame_end:d}, here {values[index]} {start:d}{end:d}")
+            here = (values[index], frame.clipped[index], start, end)
+            if (event.soft, event.saturated, event.frame_start, event.frame_end) != here and not aborted:
+                problems.append(f"frame {frame.number} bit {index}: model {event.soft} {event.saturated:d} "
+                                f"{event.frame_start:d}{event.frame_end:d}, here {values[index]} {here[1]:d} "
+                                f"{start:d}{end:d}")
                 break
         if not aborted and len(valid) != len(values):
             problems.append(f"frame {frame.number}: the model shows {len(valid)} soft bits, here {len(values)}")
@@ -278,6 +293,40 @@ def check_model(chips, frames, case, expected_frames, gaps):
         if positions[key] != len(events):
             problems.append(f"the model shows {len(events) - positions[key]} events after the last frame")
     return problems, prefix
+
+
+def saturation_reads(events, clipped, margin):
+    """the saturation bit that the model gives at every status read, and the reads it cannot decide
+
+    A clipped soft bit leaves between its symbol's last word and margin lines later. A clear, a core
+    reset and a clearing read each start a new interval.
+    """
+    results = {}
+    problems = []
+    cleared = -1
+    for index, (line, action, spec) in enumerate(events):
+        if action in (ACTIONS["clear"], ACTIONS["reset_core"], ACTIONS["reset_all"]):
+            cleared = line
+            continue
+        if action != ACTIONS["status"]:
+            continue
+        inside = []
+        for first, sure in clipped:
+            last = first + margin
+            if last < cleared or first > line + STATUS_SLACK_LINES:
+                continue
+            if first > cleared + STATUS_SLACK_LINES and last < line and sure:
+                inside.append(first)
+            else:
+                problems.append(f"status read at afe line {line}: a clipped soft bit from line {first} "
+                                f"may or may not set the saturation bit")
+        results[index] = bool(inside)
+        if STATUS_SATURATED in spec.get("expect_bits", []) and not inside:
+            problems.append(f"status read at afe line {line}: the case expects the saturation bit, "
+                            f"the model sends no clipped soft bit before it")
+        if spec.get("clear", True):
+            cleared = line
+    return results, problems
 
 
 def generate(path):
@@ -321,7 +370,7 @@ def generate(path):
     for spec in case.get("events", []):
         word = position_word(case_frames, spec, frame_bits)
         line = line_of_word[word]
-        events.append((line, ACTIONS[spec["action"]], event_argument(spec)))
+        events.append((line, ACTIONS[spec["action"]], spec))
         if "expect" in spec:
             frame = case_frames[spec["frame"]]
             frame.effect = spec["expect"]
@@ -345,7 +394,7 @@ def generate(path):
     expected_frames = []
     for frame in frames:
         count = frame_soft_count(frame, frame_bits)
-        values = soft_bits(chips, frame, count, frame.mmse, frame.noise_var) if count else []
+        values, frame.clipped = soft_bits(chips, frame, count, frame.mmse, frame.noise_var) if count else ([], [])
         expected_frames.append((frame, values))
     errors = sum(1 for frame, values in expected_frames for index, value in enumerate(values)
                  if index < len(frame.bits) and (value <= 0) != bool(frame.bits[index]))
@@ -354,6 +403,7 @@ def generate(path):
         print(f"{name}: {problem}", file=sys.stderr)
 
     entries = []
+    clipped = []
     for frame, values in expected_frames:
         if not values:
             continue
@@ -361,6 +411,7 @@ def generate(path):
         words = [frame.symbol_last_chip(index + 1) // 4 for index in range(count)]
         released = [index for index in range(count)
                     if line_of_word[words[index]] + margin < getattr(frame, "event_line", 1 << 30)]
+        sent = len(released) if frame.effect in ("drop", "skip") else count
         if frame.effect == "abort":
             # the chain flushes a block only as later windows enter, so a gap can stop earlier
             # blocks too; the model's timing gives the point, less two for its approximations
@@ -368,11 +419,13 @@ def generate(path):
                            if frame.window_end((index + 1) // SYMBOLS_PER_BLOCK) <= 4 * frame.abort_word)
             minimum = min(complete, max(model_prefix.get(frame.number, complete) - 2, 0))
             entries.append((KIND_CUT, 1, 0, minimum))
+            sent = minimum
         elif frame.effect == "drop":
             # the abort marker comes only when a soft bit has left before the start command
             early = line_of_word[words[0]] + math.ceil(EARLIEST_RELEASE * CORE_PERIOD_PS / case["afe_period_ps"])
             flags = 1 if released else 2 if frame.event_line < early else 0
             entries.append((KIND_CUT, flags, 0, len(released)))
+        clipped += [(line_of_word[words[index]], index < sent) for index in range(count) if frame.clipped[index]]
         for index, value in enumerate(values):
             if frame.effect == "skip" and index == len(released):
                 entries.append((KIND_SKIP, 0, 0, frame.event_line))
@@ -381,6 +434,14 @@ def generate(path):
             entries.append((KIND_SOFT, flags, value, words[index]))
         if frame.effect == "skip" and len(released) == count:
             entries.append((KIND_SKIP, 0, 0, frame.event_line))
+
+    # status reads
+    saturation, saturation_problems = saturation_reads(events, clipped, margin)
+    for problem in saturation_problems:
+        print(f"{name}: {problem}", file=sys.stderr)
+    problems += saturation_problems
+    events = [(line, action, event_argument(spec, saturation.get(index, False)))
+              for index, (line, action, spec) in enumerate(events)]
 
     # config
     options = sum(1 << OPTIONS[option] for option in case.get("options", []))
@@ -403,7 +464,8 @@ def generate(path):
     write_hex(directory / "events.hex", title,
               [f"{line << 40 | action << 32 | argument:016x}" for line, action, argument in events])
     soft_count = sum(1 for entry in entries if entry[0] == KIND_SOFT)
-    print(f"{name}: {len(lines)} afe cycles, {len(frames)} frames, {soft_count} soft bits, "
+    clip_count = sum(1 for frame, values in expected_frames for flag in frame.clipped if flag)
+    print(f"{name}: {len(lines)} afe cycles, {len(frames)} frames, {soft_count} soft bits, {clip_count} clipped, "
           f"{len(events)} events, {errors} sign errors, {len(problems)} model differences")
     return not problems
 
