@@ -93,7 +93,7 @@ ir-study: flow-3_place
 # clock tree, routing and finish
 # The finish stage writes the final database, DEF and netlist, and merges the GDS with the derived platform's
 # cells. The flow prints the run time of every stage at its end.
-.PHONY: cts route gds routed-timing layout-picture
+.PHONY: cts route gds routed-timing
 cts: flow-4_cts
 
 route: flow-5_route
@@ -110,13 +110,6 @@ routed-timing: gds
 	    $(LAYPNR) -exit flow/final_timing.tcl > $(FLOW_WORK)/reports/6_final_timing_$$mode.txt 2>&1 || exit 1; \
 	  echo "mode $$mode"; grep "^worst slack\|^tns" $(FLOW_WORK)/reports/6_final_timing_$$mode.txt; \
 	done
-
-# picture of the routed block for the documents
-layout-picture: gds
-	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	  DEF=$(FLOW_RESULTS)/6_final.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_WORK)/reports/layout_picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through the build link and inputs in its working folder, so it runs in the real folder
