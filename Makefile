@@ -62,6 +62,23 @@ signoff: clean
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 
+# pictures of the routed block for the documents
+# LAYOUT_DEF can name the DEF of another build, with LAYOUT_LEF_DIR for its platform's LEFs, and the finish
+# stage is then not run.
+LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
+LAYOUT_LEF_DIR ?= $(PLATFORM_DIR)/lef
+LAYOUT_LEFS = $(addprefix $(LAYOUT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef $(addsuffix .lef,$(MACRO_NAMES)))
+
+.PHONY: layout-picture
+layout-picture: $(if $(filter $(FLOW_RESULTS)/6_final.def,$(LAYOUT_DEF)),gds)
+	mkdir -p $(FLOW_WORK)/reports
+	rm -f doc/layout.png doc/layout_routed.png
+	python3 flow/layout_picture.py $(LAYOUT_DEF) doc/layout.png --lef $(LAYOUT_LEFS)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF=$(LAYOUT_DEF) PICTURE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads 1 -no_init -exit flow/layout_picture.tcl > $(FLOW_WORK)/reports/layout_routed.log 2>&1
+	test -s doc/layout_routed.png
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence
 
