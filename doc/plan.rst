@@ -363,8 +363,9 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle with its long side west to east. Its size comes from the synthesized
-area. At W = 9 synthesis gives 88,056 cells and 18,654 um\ :sup:`2` with the macros, and placement
-with scan, taps and buffers adds about 11%. At 52% utilization over the core this gives a 2:1 die
+area. At W = 9 synthesis of the frozen RTL (commit df80d3a) gave 88,056 cells and
+18,654 um\ :sup:`2` with the macros, and placement with scan, taps and buffers adds about 11%.
+At 52% utilization over the core this gives a 2:1 die
 of about 290 by 145 um. The height is rounded up to 145.26 um so that the fourth row of the chip's
 bumps (y = 140 um, with its 10 um landing) lies on the die, since with three rows the VSS drop
 reached 3.6%. The outline fixed at RTL freeze is therefore a die of 290.52 by 145.26 um
@@ -425,9 +426,10 @@ Clock tree and test
 ``clk_core`` enters at the middle of the south edge. SRAM clock pins are hung on the register tree
 after it is built. The ``clk_axi`` tree is balanced to ``clk_core`` within 30 ps at the registers
 that exchange data. Clock gates are instantiated per unit (correlator, coefficient unit and each
-bank, FFT, multiply and IFFT on the chain enable, block buffer and reorder buffer). Each gate's
-enable includes its domain's synchronized reset and its test enable is ``scan_en``. The AXI
-register block has no gate, since its few registers load only on a write.
+bank, FFT, multiply and IFFT on the chain enable, block buffer and reorder buffer) and for the
+AXI configuration registers and command toggles, which are clocked on register writes. Each
+gate's enable includes its domain's synchronized reset and its test enable is ``scan_en``. The
+AXI handshake flags and the read data register stay on the ungated ``clk_axi``.
 
 Every flip-flop but the reset synchronizers and the first stage of each synchronizer becomes a
 scan flop after the floorplan. Sixteen chains are stitched by location after global placement:

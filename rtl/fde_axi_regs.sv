@@ -3,6 +3,7 @@ module fde_axi_regs (
   input  logic        axi_rst,
   input  logic        clk_core,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -76,7 +77,17 @@ module fde_axi_regs (
   end
 
   // configuration and command registers
-  always_ff @(posedge clk_axi) begin
+  // clocked by an accepted write, and through the reset so that a closed gate cannot keep old values
+  logic config_clk;
+
+  fde_clock_gate u_gate (
+    .clk        (clk_axi),
+    .enable     (write_fire | axi_rst),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (axi_rst) begin
       cfg_enable <= 1'b0;
       cfg_mmse <= 1'b0;
@@ -84,7 +95,7 @@ module fde_axi_regs (
       cfg_frame_bits <= '0;
       clear_toggle <= 1'b0;
       start_toggle <= 1'b0;
-    end else if (write_fire) begin
+    end else begin
       case (write_word)
         CTRL: begin
           if (s_axi_wstrb[0]) begin

@@ -325,6 +325,7 @@ module pirita_fde (
     .axi_rst       (axi_rst),
     .clk_core      (clk_core),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -11,6 +11,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 BUILD = os.path.join(ROOT, "build", "unit", "cdc", "axi_regs")
 SOURCES = [
     "rtl/fde_reset_sync.sv",
+    "rtl/fde_clock_gate.sv",
     "rtl/fde_axi_regs.sv",
     *sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv"))),
     "tests/unit/axi_regs/tb_axi_regs.sv",

@@ -65,6 +65,7 @@ module tb_axi_regs;
     .axi_rst       (axi_rst),
     .clk_core      (clk_core),
     .core_rst      (core_rst),
+    .scan_en       (1'b0),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
