@@ -43,7 +43,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/post_detail_route.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/netlist.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(CROSSING_SDC) flow/config.mk $(wildcard flow/*.tcl) tools/flow.mk tools/post_detail_route.tcl
+# Scripts that the flow's stages do not run are left out, so that a change to a report or to the ECO does not
+# start the layout again.
+FLOW_REPORT_SCRIPTS = eco.tcl final_timing.tcl report_timing.tcl check_placement.tcl ir_study.tcl layout_picture.tcl \
+  write_def.tcl write_netlist.tcl clock_slew.tcl
+FLOW_STAGE_SCRIPTS = $(filter-out $(addprefix flow/,$(FLOW_REPORT_SCRIPTS)),$(wildcard flow/*.tcl))
+
+$(FLOW_RESULTS)/netlist.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(CROSSING_SDC) flow/config.mk $(FLOW_STAGE_SCRIPTS) tools/flow.mk tools/post_detail_route.tcl
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[1-6]_*
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -98,8 +104,22 @@ cts: flow-4_cts
 
 route: flow-5_route
 
-gds: flow-5_route
+gds: eco
 	$(ORFS) finish
+
+# ECO on the routed database
+# flow/eco.tcl reads the filled, routed design with its extracted wires and repairs what remains of setup, hold,
+# slew and capacitance. Its database takes the place of the flow's copy of the routed one, so that the finish
+# stage starts from it.
+.PHONY: eco
+eco: flow-5_3_fillcell
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep "^eco" $(FLOW_LOGS)/5_4_eco.log
+	$(ORFS) $(FLOW_RESULTS)/5_route.sdc
+	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # routed timing of each mode, extracted once and read at the slow and fast corners
 routed-timing: gds
