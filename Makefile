@@ -63,6 +63,122 @@ signoff: clean
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence $(BUILD)/views
 
 include checks.mk
+
+# hand-off views
+# Every view is written from the final routed results in VIEWS_SOURCE, which may name another layout's folder.
+# The timing views take one session a corner, from the boundary constraints without their drivers.
+VIEWS_SOURCE = $(FLOW_RESULTS)
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_REPORTS = $(VIEWS_DIR)/reports
+VIEWS_CORNERS = SS TT FF
+VIEWS_MODES = func shift
+VIEWS_THREADS = 4
+VIEWS_ARC_PORTS = afe_data[0] sb_soft[0] s_axi_wdata[0] s_axi_rdata[0]
+MODEL_TOLERANCE_PS = 2
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+DERIVED_FILES = lef/asap7_tech_1x_201209.lef setRC.tcl openRoad/make_tracks.tcl rcx_patterns.rules
+corner_rcx = $(shell python3 -c 'import sys, tomllib; \
+  print(next(c["rcx"] for c in tomllib.load(open(sys.argv[1], "rb"))["corner"] if c["name"] == sys.argv[2]))' \
+  $(SIGNOFF_CONFIG) $(1))
+view_timer = /usr/bin/time -a -o $(VIEWS_REPORTS)/times.txt -f "%e s  $(1)"
+
+VIEW_FILES = $(VIEWS_DIR)/pirita_fde.gds $(VIEWS_DIR)/pirita_fde.lef $(VIEWS_DIR)/pirita_fde.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/liberty/pirita_fde_$(corner).lib $(VIEWS_DIR)/spef/pirita_fde_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/pirita_fde_boundary_$(mode).sdc) \
+  $(VIEWS_DIR)/sdc/pirita_fde_crossings.sdc $(VIEWS_DIR)/sdc/pirita_fde_reference_pins.sdc \
+  $(addprefix $(VIEWS_DIR)/platform/,$(DERIVED_FILES) derive_platform.py) $(VIEWS_DIR)/scan/chains.txt
+VIEW_CHECKS = $(VIEWS_REPORTS)/layer_check.txt $(VIEWS_REPORTS)/abstract_read.txt \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/model_check_$(corner).txt) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_REPORTS)/boundary_$(mode).txt)
+
+.PHONY: views view-files pin-table
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/pirita_fde_$(corner).lib $(VIEWS_REPORTS)/model_$(corner).txt)
+
+views:
+	@mkdir -p $(VIEWS_REPORTS)
+	@rm -f $(VIEWS_REPORTS)/times.txt
+	@start=$$(date +%s); $(MAKE) --no-print-directory view-files; status=$$?; \
+	  if [ -f $(VIEWS_REPORTS)/times.txt ]; then cat $(VIEWS_REPORTS)/times.txt; fi; \
+	  echo "views: $$(($$(date +%s) - start)) s from $(VIEWS_SOURCE) into $(VIEWS_DIR)"; exit $$status
+
+view-files: $(VIEW_FILES) $(VIEW_CHECKS)
+
+# merged layout and netlist as the flow wrote them
+$(VIEWS_DIR)/pirita_fde.gds: $(VIEWS_SOURCE)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/pirita_fde.v: $(VIEWS_SOURCE)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# abstract with the supply pins on the straps where the bumps land
+$(VIEWS_DIR)/pirita_fde.lef: $(VIEWS_WORK)/abstract.lef flow/views/finish_abstract.py $(SIGNOFF_CONFIG) $(PLATFORM_STAMP)
+	$(call view_timer,abstract finish) python3 flow/views/finish_abstract.py $< $@ --tech-lef $(TECH_LEF) \
+	  --sources $(SIGNOFF_CONFIG)
+
+$(VIEWS_REPORTS)/abstract_read.txt: $(VIEWS_DIR)/pirita_fde.lef flow/views/read_abstract.tcl
+	TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$< openroad -no_init -threads 1 -exit flow/views/read_abstract.tcl > $@ 2>&1 \
+	  || (cat $@; rm -f $@; exit 1)
+	grep "^abstract" $@
+
+# liberty with its caveats
+$(VIEWS_DIR)/liberty/pirita_fde_%.lib: $(VIEWS_WORK)/pirita_fde_%.lib flow/views/finish_model.py
+	mkdir -p $(@D)
+	python3 flow/views/finish_model.py $< $@ --corner $*
+
+$(VIEWS_REPORTS)/model_check_%.txt: $(VIEWS_DIR)/liberty/pirita_fde_%.lib $(VIEWS_REPORTS)/model_%.txt flow/check_timing_model.py
+	$(call view_timer,model check $*) python3 flow/check_timing_model.py $(wordlist 1,2,$^) \
+	  --ports $(foreach port,$(VIEWS_ARC_PORTS),'$(port)') \
+	  --tolerance $(MODEL_TOLERANCE_PS) > $@.new; status=$$?; sed "s/^/$*  /" $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+# boundary constraints as the chip applies them, the model's copy without drivers
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_WORK)/sdc/model_func.sdc: constraints/pirita_fde_boundary_func.sdc $(VIEWS_DIR)/sdc/pirita_fde_crossings.sdc \
+  $(VIEWS_DIR)/sdc/pirita_fde_reference_pins.sdc
+	mkdir -p $(@D)
+	cp $(wordlist 2,3,$^) $(@D)/
+	grep -v "^set_driving_cell" $< > $@
+
+# derived seven-layer platform files
+$(VIEWS_DIR)/platform/derive_platform.py: flow/derive_platform.py
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/platform/%: $(PLATFORM_STAMP)
+	mkdir -p $(@D)
+	cp $(PLATFORM_DIR)/$* $@
+
+# scan chains of the routed netlist
+$(VIEWS_DIR)/scan/chains.txt: $(VIEWS_DIR)/pirita_fde.v tests/gate/cell_models.py tests/scan/chain_map.py $(GATE_MODELS) \
+  $(PLATFORM_STAMP)
+	mkdir -p $(@D) $(VIEWS_WORK) $(VIEWS_REPORTS)
+	$(call view_timer,cell models) python3 tests/gate/cell_models.py --netlist $< $(addprefix --models ,$(GATE_MODELS)) \
+	  --empty 'TAPCELL*' --empty 'FILLER*' --empty 'DECAP*' -o $(VIEWS_WORK)/cells.sv \
+	  $$(for library in $(LIBRARY_DIR)/asap7sc7p5t_*VT_SS_*; do echo --liberty $$library; done)
+	$(call view_timer,chain trace) python3 tests/scan/chain_map.py $< $(VIEWS_WORK)/cells.sv --map $(@D)/chains.hex > $@.new \
+	  || (cat $@.new; exit 1)
+	mv $@.new $@
+	tail -1 $@
+
+# nothing above M7 in the layout and the abstract
+$(VIEWS_REPORTS)/layer_check.txt: $(VIEWS_DIR)/pirita_fde.gds $(VIEWS_DIR)/pirita_fde.lef flow/check_layers.py $(PLATFORM_STAMP)
+	mkdir -p $(@D)
+	$(call view_timer,layer check) python3 flow/check_layers.py $(PLATFORM_DIR) --gds $< --lef $(word 2,$^) > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+# pin table of the integration notes, from the abstract
+PIN_TABLE_SOURCE =
+
+pin-table: $(VIEWS_DIR)/pirita_fde.lef
+	python3 flow/pin_table.py $< -o doc/integration_pins.rst --source "$(PIN_TABLE_SOURCE)"
+
+include tools/views.mk

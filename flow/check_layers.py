@@ -56,6 +56,22 @@ def check_rules(platform):
     return faults
 
 
+def stack_layers(tech_lef):
+    # every layer of the technology up to the top routing layer, in the LEF's order
+    names = re.findall(r"^LAYER\s+(\S+)", tech_lef.read_text(), re.M)
+    return names[:names.index(TOP_ROUTING_LAYER) + 1] if TOP_ROUTING_LAYER in names else names
+
+
+def check_lef(path, allowed):
+    faults = find_names(path)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        match = re.match(r"^\s*LAYER\s+(\S+)\s*;", line)
+        if match and match.group(1) not in allowed:
+            faults.append("%s:%d: shape on %s, which is not in the stack up to %s" % (
+                path, number, match.group(1), TOP_ROUTING_LAYER))
+    return faults
+
+
 def check_config(path):
     faults = find_names(path)
     text = path.read_text()
@@ -118,9 +134,10 @@ def main():
     for path in arguments.defs + arguments.gds + arguments.lef:
         if not path.exists():
             faults.append("%s: missing" % path)
+    allowed = stack_layers(arguments.platform / TECH_LEF)
     for path in arguments.lef:
         if path.exists():
-            faults += find_names(path)
+            faults += check_lef(path, allowed)
     for path in arguments.config:
         faults += check_config(path)
     for path in arguments.defs:

@@ -72,3 +72,12 @@ estimates.
      - 0
      - 0
      - 15,704 cells, 53.5%
+   * - :doc:`handoff_views` (views of the sign-off layout)
+     - 88c0c00 (database)
+     - hand-off views
+     - +60.8 (func SS, no derates)
+     - 0
+     - +23.1 (FF, no derates)
+     - not run
+     - not run
+     - model arcs within 0.8 ps of the paths

@@ -1,0 +1,366 @@
+Integration
+===========
+
+``pirita_fde`` is a hard block of 290.52 by 145.26 um on ASAP7, routed on M1 to M7 only. The chip
+places it whole, feeds its supply from bumps onto its M7 straps, brings three clocks, three resets,
+the test controls and the four interfaces to its edges, and routes nothing across it. Each
+interface faces one edge: the AFE samples enter from the west, the soft bits leave to the east, the
+AXI4-Lite slave is on the north edge and clocks, core reset and scan are on the south edge. Ports and
+registers are specified in :doc:`interface` and the budgets are derived in :doc:`plan`.
+
+Figures below marked as sign-off figures are those of the sign-off of commit 88c0c00, as
+``README.rst`` gives them. Figures read from the views come from ``make views`` on the routed
+database of the same commit (``runs/handoff_views.rst``).
+
+Views
+-----
+
+``make views`` writes every view from the final routed database of the flow into ``build/views/``.
+``VIEWS_SOURCE`` names another results folder, for example that of an earlier layout::
+
+    make views VIEWS_SOURCE=/path/to/results/asap7/pirita_fde/base
+
+The target runs each step once, prints the run time of each and stops at the first check that
+fails. On the database of commit 88c0c00 it took under a minute on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - view
+     - file in ``build/views/``
+     - content and check
+   * - layout
+     - ``pirita_fde.gds``
+     - the merged GDS of the flow with the standard cells. The SRAM macros are empty cells named
+       after their masters. The layer check finds no shape on M8, M9, V7, V8 or V9
+   * - abstract
+     - ``pirita_fde.lef``
+     - outline, signal pins with their layers, supply pins on the M7 straps, obstructions on M1 to
+       M7. The layer check reads it, every supply source of the sign-off lies on a strap of its own
+       rail, and OpenROAD reads it with the technology LEF
+   * - timing models
+     - ``liberty/pirita_fde_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the functional mode at each corner. ``flow/check_timing_model.py`` compares eight arcs with
+       the block's own paths of the same session
+   * - netlist
+     - ``pirita_fde.v``
+     - the routed netlist with its 16 scan chains, without taps and fill. The chain trace
+       (``tests/scan/chain_map.py``) follows every chain, ``scan/chains.txt``
+   * - parasitics
+     - ``spef/pirita_fde_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted at each corner with the rules that the sign-off configuration names for it
+   * - constraints
+     - ``sdc/pirita_fde_boundary_func.sdc``, ``_shift.sdc``
+     - each mode as the chip applies it at the block's boundary, with ``pirita_fde_crossings.sdc``
+       and ``pirita_fde_reference_pins.sdc`` beside them. Each is read on the routed block at SS
+   * - technology
+     - ``platform/``
+     - the derived seven-layer files and the script that derives them
+
+The boundary constraints are committed as ``constraints/pirita_fde_boundary_func.sdc`` and
+``constraints/pirita_fde_boundary_shift.sdc``. They are read from the views folder, because the
+reference registers are written with the views.
+
+Outline
+-------
+
+The die is 290.52 by 145.26 um (42,201 um\ :sup:`2`) with its origin at the lower left corner, and
+the core is 1.08 to 289.44 um by 1.08 to 144.18 um (``flow/config.mk``). The abstract is a block of
+that size with its origin at (0, 0). It obstructs M1 to M7 over the whole die, so the chip routes no
+signal across the block on those layers, and it leaves V7 and all above free for the chip's supply.
+The 21 SRAM macros lie inside the block and have no pins at its boundary. The kit's fake macros
+have no layout, so they stand in the GDS as empty cells of their masters' names, which the chip
+fills with the memories' real layout. Checked against the LEF (``SIZE``) and the DEF of the
+routed block.
+
+Pins
+----
+
+Every signal pin is a 0.024 by 0.084 um shape on the die edge, on M4 on the west and east edges and
+on M5 on the north and south edges. Positions are the pin centres in um from the die origin. The
+table is generated from the abstract of the routed block, so it is checked against the LEF.
+
+.. include:: integration_pins.rst
+
+The AXI pins lie within 45 um of the middle of the north edge and ``clk_core`` enters at the
+middle of the south edge (sign-off figure, own checks ``pin_sides`` and ``axi_middle``).
+
+Supply
+------
+
+The chip feeds the block from bumps on a 40 um square lattice that starts 20 um inside the die
+corner, VDD and VSS alternating as a checkerboard, VDD where column plus row is even. Each bump
+lands from above on a 10 um square of its own rail's M7 straps, and the other rail's straps pass
+beneath it. The die holds seven columns and four rows of whole landings, 14 bumps of each rail.
+
+The M7 straps are 0.416 um wide at a pitch of 4.48 um, VDD and VSS alternating, and run across the
+core from south to north. They are the block's supply pins in the abstract: 64 straps of VDD and 65
+of VSS. The grid below them (M1 and M2 followpins, straps on M3 to M6) is covered by the
+obstructions.
+
+The sign-off sources are the points where a rail's straps cross its bumps' landings, 82 for VDD and
+87 for VSS. ``flow/bump_sources.py`` derives them from the block's DEF and they stand under
+``[power]`` in ``signoff/pirita_fde.toml``. The static drop limit of 2.5% per rail is measured from
+these landings inward, so the package, the bumps and the chip's layers above M7 are the chip's
+budget and not the block's. At commit 88c0c00 the drop is open at 3.04% on VDD and 3.33% on VSS
+(sign-off figure), on 93.4 mW of macro power where the specification sets 29 mW.
+
+Checked against the LEF, in which ``flow/views/finish_abstract.py`` finds every source point of
+``[power]`` on an M7 strap of its own rail, and against the sign-off's ``ir`` check.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - ``clk_core``
+     - ``clk_core``, south
+     - 909 ps (1.1 GHz)
+     - master of ``clk_axi``
+   * - ``clk_axi``
+     - ``clk_axi``, north
+     - 1818 ps
+     - ``clk_core`` divided by 2 outside the block, edge aligned with it at the pins
+   * - ``clk_afe``
+     - ``clk_afe``, west
+     - 2272 ps (440 MHz)
+     - asynchronous to both
+
+The boundary constraints define ``clk_axi`` as a generated clock on its port, divided by 2 from
+the ``clk_core`` port, so paths between the two are single-cycle paths of 909 ps. The chip must
+deliver both clocks to the pins with their edges aligned, as its divider makes them. The only
+crossings with ``clk_afe`` are inside the crossing FIFO and are bounded there.
+
+The block carries its own clock trees. Its port budgets count from the mean clock arrival at its
+registers, so the chip's registers that exchange data with the block must be clocked at that mean
+arrival. The boundary constraints name, for each clock, the register whose clock pin lies nearest
+the mean, and the Liberty models give the tree as clock-tree arcs. The reference registers were
+reached at these times after the edge at the pin, early to late, with parasitics and without
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - ``clk_core``
+     - 315 to 334
+     - 227 to 240
+     - 177 to 187
+   * - ``clk_axi``
+     - 356 to 365
+     - 249 to 255
+     - 187 to 191
+   * - ``clk_afe``
+     - 116 to 122
+     - 84 to 88
+     - 65 to 69
+
+``clk_axi`` passes nine delay buffers ahead of its tree, which balance it to the ``clk_core``
+registers that exchange data with it. At sign-off the clock skew is 44 ps, the
+latency 367 ps and the clock-pin slew 35 ps at TT, and the port registers lie within 13 ps of their
+mean (sign-off figures). Checked against the SDC, the Liberty models and the sign-off's ``clocks``
+check.
+
+Resets
+------
+
+Each domain has an active-low reset port. A reset is asserted asynchronously and released through
+a two-stage synchronizer in its domain. No order is required between the three resets, and the
+bench covers each alone and all three together. The crossing FIFO opens on the third ``clk_afe`` edge after the later of ``rst_afe_n`` and
+``rst_core_n`` ends. Software must not reset the core while it writes a command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum assertion
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 4 ``clk_core`` cycles (3.6 ns)
+   * - ``rst_axi_n``
+     - ``clk_axi``
+     - 2 ``clk_axi`` cycles (3.6 ns)
+   * - ``rst_afe_n``
+     - ``clk_afe``
+     - 2 ``clk_afe`` cycles (4.5 ns)
+
+The lengths and what each reset does alone are derived in :doc:`plan`. The reset ports reach only
+the synchronizers, in every mode, and the constraints bound each path to one core period
+(``set_max_delay 909 -ignore_clock_latency``) without a hold check. The Liberty models leave that
+bound out and give the reset ports setup and hold arcs like data inputs, so the chip times the
+reset ports as asynchronous inputs and not by these arcs. Checked against the SDC and the bench
+runs ``reset_core``, ``reset_axi``, ``reset_afe`` and ``reset_all`` (sign-off ``bench``).
+
+Scan
+----
+
+The block holds 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``. Every flip-flop but
+the reset synchronizers and the first stage of each synchronizer is a scan flop, and each chain
+shifts on one clock. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop,
+and a chain of odd length delivers its bits inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - shift clock
+     - flops each
+     - output
+   * - 0 to 12
+     - ``clk_core``
+     - 1,291
+     - inverted
+   * - 13
+     - ``clk_core``
+     - 1,284
+     - true
+   * - 14
+     - ``clk_afe``
+     - 456
+     - true
+   * - 15
+     - ``clk_axi``
+     - 72
+     - true
+
+The chains hold 18,595 scan flops. ``scan_en`` high selects the shift path of every scan flop and
+is the test enable of every clock gate. ``scan_mode`` high holds every domain out of reset, so that
+the reset ports pass straight through the synchronizers. The tester drives each clock from its own
+channel at 10 ns (100 MHz) with both controls high, either one clock at a time or all three
+together, and holds the resets steady while it shifts. Capture is not a timing mode, so capture at
+speed is not covered by the views.
+
+Checked against the netlist, whose chains ``tests/scan/chain_map.py`` traces in ``make views``
+(``build/views/scan/chains.txt``), the shift simulation of every chain in ``make final-checks``,
+and the shift boundary constraints, which meet setup and hold on the routed block at SS.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget outside the block
+   * - ``afe_data[47:0]``, ``afe_valid``, ``afe_cef_start``
+     - west
+     - ``clk_afe``
+     - 1000 ps input delay
+   * - ``sb_soft[7:0]``, ``sb_valid``, ``sb_frame_start``, ``sb_frame_end``
+     - east
+     - ``clk_core``
+     - 360 ps output delay
+   * - ``s_axi_*``
+     - north
+     - ``clk_axi``
+     - 1000 ps input and output delay
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - south
+     - ``clk_core``
+     - 300 ps in ``func``, 3000 ps in ``shift``
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - south
+     - ``clk_afe``
+     - 750 ps in ``func``, 3000 ps in ``shift``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south
+     - ``clk_axi``
+     - 600 ps in ``func``, 3000 ps in ``shift``
+
+Every minimum delay is 0 ps, and in ``shift`` every other port has 3000 ps. Each input is driven by
+a ``BUFx2_ASAP7_75t_R`` and each output carries 10 fF. The clocks carry 27 ps of setup and 10 ps of
+hold uncertainty. The budgets count from the mean clock arrival at the block's registers, which the
+boundary constraints express with ``-reference_pin`` on the reference registers. These names
+exist only in the routed netlist, so the boundary constraints serve the block's netlist with its
+parasitics. At the chip, where the block is its Liberty model, the same budgets hold for the chip's
+paths when the chip's registers are clocked at the mean arrivals given above.
+
+The boundary constraints carry no derate. The block's own sign-off adds 5% early and late on cells
+and nets, and 10% on the SRAM macros, whose views are typical only. With these, setup slack at SS
+is +21.2 ps in ``func`` and +502 ps in ``shift``, and hold slack is +51.4 ps at SS and +19.8 ps at FF
+in both modes (sign-off figures). Checked against the SDC and the sign-off's ``slack`` check.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model describes the functional mode at one corner and was written in a session that
+had only that corner's libraries and parasitics loaded, so the fast model has the fast
+clock-to-output delays. The session reads the functional boundary constraints without their
+``set_driving_cell`` lines, so that the reported paths start at the pins as the model's arcs do,
+and the chip's timer adds the drive of each pin itself. The models carry no OCV derate and no clock uncertainty: the chip applies its own. The SRAM macros enter
+every model with their typical views, so whatever passes through them or their clock pins is typical
+at every corner, and each model's header comment says so.
+
+``flow/check_timing_model.py`` compares a setup and a hold arc of ``afe_data[0]`` and of
+``s_axi_wdata[0]``, and the late and early clock-to-output delays of ``sb_soft[0]`` and
+``s_axi_rdata[0]``, with the block's own paths reported in the same session. It interpolates the
+model's tables at the slews and the load of the reported path and fails on a difference above
+2 ps. At all three corners every arc agreed within 0.8 ps (``runs/handoff_views.rst``). The
+setup of an AXI input is negative and its hold is large (-108 ps and +239 ps at SS), because
+``clk_axi`` reaches its registers about 360 ps after the pin.
+
+Function, latency and throughput
+--------------------------------
+
+The register map, the AXI transfers and the behaviour at each interface are specified in
+:doc:`interface`. The latency from the west port to the east port is 1,128 core cycles with a spread
+of one cycle, against the limit of 1,400 (bench ``test=workload`` on the RTL
+and on the routed netlist, ``make final-checks``). The chain takes one 512-chip window every 256
+core cycles, 9% above the line rate of 1.76 Gchip/s (bench ``test=capacity`` at a ``clk_afe`` of
+2.078 ns). Both are sign-off figures of commit 88c0c00.
+
+Technology
+----------
+
+The block uses the ASAP7 platform of OpenROAD-flow-scripts with M8, M9, V7, V8 and V9 removed from
+the technology LEF, the track and RC settings, the routing layer set and the extraction rules.
+The chip derives the same files from its installed kit with::
+
+    python3 flow/derive_platform.py $FLOW_HOME/platforms/asap7 OUT
+    python3 flow/check_layers.py OUT --config flow/config.mk
+
+``build/views/platform/`` holds the derived technology LEF, ``setRC.tcl``,
+``openRoad/make_tracks.tcl`` and ``rcx_patterns.rules``, with the script. The rest of the platform
+is the kit's, unchanged. Checked by the layer check on the derived files, the GDS and the LEF.
+
+Estimates and omissions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - what rests on an estimate or is left out
+   * - SRAM views
+     - The SRAM macros have typical Liberty views only. Every figure on a macro path, in the
+       sign-off and in the Liberty models, is an estimate.
+   * - power
+     - The workload draws 121.8 mW, of which 93.4 mW in the macros (sign-off figure). The macro
+       share adds the specification's power per macro to the fake macros' own Liberty power, so it
+       is an estimate, and so is the IR drop that rests on it.
+   * - Liberty models
+     - functional mode only, no power, no derate or uncertainty, reset ports as data inputs. Path
+       exceptions that end on the block's inner pins are left out, which touches only the reset
+       arcs.
+   * - layout
+     - The SRAM macros are empty cells in the GDS, so the block's layout is complete only once the
+       chip merges the memories' own layout.
+   * - abstract
+     - no antenna values, so the chip's nets into the block's pins are not checked for antenna
+       ratio through the abstract. Pins are reached from outside the die edge only.
+   * - parasitics
+     - The sign-off configuration names one set of extraction rules for all three corners, so the
+       three SPEF files differ only by rounding.
