@@ -522,3 +522,49 @@ synthesized and final netlists. The project's own scripts add the four-state res
 (``tests/reset/``), the scan shift through every chain on the final netlist, the latency from the
 routed netlist, and the figures that the command does not measure: utilization and outline, SLVT
 share, M6 and M7 track share and the layer check.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+With its default draw, the sign-off's mutant check catches all but four mutants on commit
+f85effc. Three of them cannot change a port, and the fourth needs a run far longer than the bench.
+With each of the four in place, every port of all twelve runs matches the unchanged RTL on every
+``clk_core`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - reason it survives
+   * - 8
+     - bit 4 of ``scaled_re`` held at 1 in ``scaled_re < OUT_MIN`` (``fde_cmult.sv`` line 62, lane 1
+       of the equalizer multiply)
+     - Equivalent. The equalizer instantiates ``fde_cmult`` with an output as wide as its scaled
+       sum (22 bits), so ``OUT_MIN`` and ``OUT_MAX`` are the limits of that sum and both compares
+       are false for every value, with any bit forced. The equalizer saturates in its own output
+       stage. A Yosys induction proof of the changed instance against the unchanged one passes.
+   * - 93
+     - bit 1 of ``windows_entered + 1'b1`` inverted (``fde_fft.sv`` line 204)
+     - Equivalent. The counter steps 0, 3, 2 instead of 0, 1, 2 and then holds. Only
+       ``windows_entered == 2`` is read, and 1 and 3 both step to 2 at the next ``in_first``, so
+       ``out_first`` is unchanged.
+   * - 96
+     - ``grid_first_symbol[15]`` held at 0 (``fde_block_buffer.sv`` line 171)
+     - The bit first sets at block 2,341 of a grid (first symbol 32,774), whose window closes
+       525,200 pairs after the CEF start. That is 262,600 AFE cycles, or 597 us at the line rate,
+       against about 160 us for all twelve runs together. A trial case with a 69-bit frame
+       followed by an idle stretch of that length caught the mutant through ``BLOCK_COUNT``
+       (8 blocks, 16 with the mutant). It simulated 607 us in about 2 s on the RTL, against 1.3 s
+       for the twelve runs, and the netlist runs repeat it eight times.
+   * - 99
+     - ``enable_q`` reset to 1 (``fde_block_buffer.sv`` line 64)
+     - Equivalent at the ports. ``enable_q`` feeds only ``busy``, which only holds the block
+       buffer's clock gate open. Reset to 1, it adds at most two edges after a core reset, with
+       ``cfg_enable`` low and no pair taken, because the crossing FIFO leaves reset on the same
+       edge. Those edges move only ``in_lost``, ``read_count``, ``read_address`` and the select
+       pipeline behind ``chain_even`` and ``chain_odd``. The read counters are reloaded at the next
+       window start, and a stale ``in_lost`` can only set ``broken``, which the next CEF start
+       reloads before any window closes. The FFT takes ``chain_even`` and ``chain_odd`` only on
+       chain-enabled edges, or in reset into the window tail that ``out_first`` never marks.
