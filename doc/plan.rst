@@ -418,7 +418,15 @@ the sign-off configuration and the placement checks compare them). The grid has 
 followpins and straps on M3 to M7. M6 and M7 straps take at most 24% of their layer's tracks inside
 the block, against the 25% limit. Macros join through M5 to their M4 pins. The drop limit is 2.5%
 per rail (17.5 mV at the typical corner), with each 256-word SRAM at 2 mW and each smaller one at
-1 mW. The IR study of the first floorplan is in ``runs/``.
+1 mW. The sign-off holds the same limit with each SRAM at its own Liberty power on the workload,
+which is higher (3.1 mW for a ``fakeram7_256x32``, 3.4 mW for a regfile).
+
+Most of the drop at the SRAMs is lateral, in M6 and M7 between the bumps and the macro rows along
+the north and south edges, and under 2 mV of it lies in the macro grid. M6 straps are therefore
+4.32 um apart per rail over the macro rows and 9.56 um between them, where the wide buses run on
+M6. M7 straps are 0.288 um wide every 3.2 um per rail, so that each 10 um landing covers three or
+four straps of its rail. The grid study of the first floorplan and the drop analysis behind these
+pitches are in ``runs/``.
 
 Clock tree and test
 -------------------

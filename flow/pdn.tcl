@@ -9,16 +9,57 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # resistive part of the grid, so each rail is tapped every 2.7 um, alternately by an M3 strap and by a via stack
 # up to M5. Denser taps leave the detailed placer no room for the scan flops. M4 and M5 carry the lateral
 # current that M6 and M7 can't take within their track share. M6 and M7 keep under 24% of their tracks (width
-# plus spacing, both rails), and each 10 um bump landing covers two or three M7 straps of its rail. M4 stays
-# at the deck's widest M4 wire of 0.48 um (M4.W.2).
+# plus spacing, both rails). M4 stays at the deck's widest M4 wire of 0.48 um (M4.W.2).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.162 -spacing 2.538 -pitch 5.4 -offset 2.025
 add_pdn_stripe -grid core -layer M4 -width 0.48 -spacing 2.22 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 2.196 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 0.9
-add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 1.824 -pitch 4.48 -offset 1.2
+
+# M6 by band
+# Most of the drop at the SRAMs is lateral, in M6 and M7 between the bumps and the macro rows along the north
+# and south edges (runs/ir_closure.rst). Over those rows the M6 straps are 4.32 um apart per rail, and between
+# the rows, where the wide buses run on M6, 9.56 um, which keeps M6 at about 23% of its tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set south_top $core_y0
+set north_bottom $core_y1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {$y0 - $core_y0 < $core_y1 - $y1} {
+    set south_top [expr {max($south_top, $y1)}]
+  } else {
+    set north_bottom [expr {min($north_bottom, $y0)}]
+  }
+}
+set row_pitch 4.32
+set middle_pitch 9.56
+set south_offset 0.9
+set south_count [expr {int(ceil(($south_top - $core_y0 - $south_offset) / $row_pitch))}]
+set middle_offset [expr {$south_offset + $south_count * $row_pitch}]
+set middle_count [expr {int(ceil(($north_bottom - $core_y0 - $middle_offset) / $middle_pitch))}]
+set north_offset [expr {$middle_offset + $middle_count * $middle_pitch}]
+set north_count [expr {int(ceil(($core_y1 - $core_y0 - $north_offset) / $row_pitch))}]
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing [expr {$row_pitch / 2 - 0.544}] -pitch $row_pitch \
+  -offset $south_offset -number_of_straps $south_count
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing [expr {$middle_pitch / 2 - 0.544}] -pitch $middle_pitch \
+  -offset $middle_offset -number_of_straps $middle_count
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing [expr {$row_pitch / 2 - 0.544}] -pitch $row_pitch \
+  -offset $north_offset -number_of_straps $north_count
+
+# M7
+# Straps of 0.288 um every 3.2 um per rail, rather than 0.416 um every 4.48 um, put three or four straps of a
+# rail under each 10 um bump landing and more M6 to M7 vias along each strap, at 24% of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.312 -pitch 3.2 -offset 1.2
 
 # east edge straps
 # The egress logic packs against the east edge, where the regular M3 and M5 patterns end up to 5 um short of

@@ -133,6 +133,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # bumps: a 40 um checkerboard from 20 um inside the die corner, each a 10 um landing on its own rail's M7 straps
+# The two source lists are written by flow/bump_sources.py from the routed DEF, and CI holds them to the placed grid.
 [power]
-sources.VDD = [["M7", 17.960, 16.000], ["M7", 17.960, 20.000], ["M7", 17.960, 24.000], ["M7", 22.440, 16.000], ["M7", 22.440, 20.000], ["M7", 22.440, 24.000], ["M7", 17.960, 96.000], ["M7", 17.960, 100.000], ["M7", 17.960, 104.000], ["M7", 22.440, 96.000], ["M7", 22.440, 100.000], ["M7", 22.440, 104.000], ["M7", 58.280, 56.000], ["M7", 58.280, 60.000], ["M7", 58.280, 64.000], ["M7", 62.760, 56.000], ["M7", 62.760, 60.000], ["M7", 62.760, 64.000], ["M7", 58.280, 136.000], ["M7", 62.760, 136.000], ["M7", 98.600, 16.000], ["M7", 98.600, 20.000], ["M7", 98.600, 24.000], ["M7", 103.080, 16.000], ["M7", 103.080, 20.000], ["M7", 103.080, 24.000], ["M7", 98.600, 96.000], ["M7", 98.600, 100.000], ["M7", 98.600, 104.000], ["M7", 103.080, 96.000], ["M7", 103.080, 100.000], ["M7", 103.080, 104.000], ["M7", 138.920, 56.000], ["M7", 138.920, 60.000], ["M7", 138.920, 64.000], ["M7", 143.400, 56.000], ["M7", 143.400, 60.000], ["M7", 143.400, 64.000], ["M7", 138.920, 136.000], ["M7", 143.400, 136.000], ["M7", 179.240, 16.000], ["M7", 179.240, 20.000], ["M7", 179.240, 24.000], ["M7", 183.720, 16.000], ["M7", 183.720, 20.000], ["M7", 183.720, 24.000], ["M7", 179.240, 96.000], ["M7", 179.240, 100.000], ["M7", 179.240, 104.000], ["M7", 183.720, 96.000], ["M7", 183.720, 100.000], ["M7", 183.720, 104.000], ["M7", 215.080, 56.000], ["M7", 215.080, 60.000], ["M7", 215.080, 64.000], ["M7", 219.560, 56.000], ["M7", 219.560, 60.000], ["M7", 219.560, 64.000], ["M7", 224.040, 56.000], ["M7", 224.040, 60.000], ["M7", 224.040, 64.000], ["M7", 215.080, 136.000], ["M7", 219.560, 136.000], ["M7", 224.040, 136.000], ["M7", 255.400, 16.000], ["M7", 255.400, 20.000], ["M7", 255.400, 24.000], ["M7", 259.880, 16.000], ["M7", 259.880, 20.000], ["M7", 259.880, 24.000], ["M7", 264.360, 16.000], ["M7", 264.360, 20.000], ["M7", 264.360, 24.000], ["M7", 255.400, 96.000], ["M7", 255.400, 100.000], ["M7", 255.400, 104.000], ["M7", 259.880, 96.000], ["M7", 259.880, 100.000], ["M7", 259.880, 104.000], ["M7", 264.360, 96.000], ["M7", 264.360, 100.000], ["M7", 264.360, 104.000]]
-sources.VSS = [["M7", 15.720, 56.000], ["M7", 15.720, 60.000], ["M7", 15.720, 64.000], ["M7", 20.200, 56.000], ["M7", 20.200, 60.000], ["M7", 20.200, 64.000], ["M7", 24.680, 56.000], ["M7", 24.680, 60.000], ["M7", 24.680, 64.000], ["M7", 15.720, 136.000], ["M7", 15.720, 140.000], ["M7", 20.200, 136.000], ["M7", 20.200, 140.000], ["M7", 24.680, 136.000], ["M7", 24.680, 140.000], ["M7", 56.040, 16.000], ["M7", 56.040, 20.000], ["M7", 56.040, 24.000], ["M7", 60.520, 16.000], ["M7", 60.520, 20.000], ["M7", 60.520, 24.000], ["M7", 65.000, 16.000], ["M7", 65.000, 20.000], ["M7", 65.000, 24.000], ["M7", 56.040, 96.000], ["M7", 56.040, 100.000], ["M7", 56.040, 104.000], ["M7", 60.520, 96.000], ["M7", 60.520, 100.000], ["M7", 60.520, 104.000], ["M7", 65.000, 96.000], ["M7", 65.000, 100.000], ["M7", 65.000, 104.000], ["M7", 96.360, 56.000], ["M7", 96.360, 60.000], ["M7", 96.360, 64.000], ["M7", 100.840, 56.000], ["M7", 100.840, 60.000], ["M7", 100.840, 64.000], ["M7", 96.360, 136.000], ["M7", 96.360, 140.000], ["M7", 100.840, 136.000], ["M7", 100.840, 140.000], ["M7", 136.680, 16.000], ["M7", 136.680, 20.000], ["M7", 136.680, 24.000], ["M7", 141.160, 16.000], ["M7", 141.160, 20.000], ["M7", 141.160, 24.000], ["M7", 136.680, 96.000], ["M7", 136.680, 100.000], ["M7", 136.680, 104.000], ["M7", 141.160, 96.000], ["M7", 141.160, 100.000], ["M7", 141.160, 104.000], ["M7", 177.000, 56.000], ["M7", 177.000, 60.000], ["M7", 177.000, 64.000], ["M7", 181.480, 56.000], ["M7", 181.480, 60.000], ["M7", 181.480, 64.000], ["M7", 177.000, 136.000], ["M7", 177.000, 140.000], ["M7", 181.480, 136.000], ["M7", 181.480, 140.000], ["M7", 217.320, 16.000], ["M7", 217.320, 20.000], ["M7", 217.320, 24.000], ["M7", 221.800, 16.000], ["M7", 221.800, 20.000], ["M7", 221.800, 24.000], ["M7", 217.320, 96.000], ["M7", 217.320, 100.000], ["M7", 217.320, 104.000], ["M7", 221.800, 96.000], ["M7", 221.800, 100.000], ["M7", 221.800, 104.000], ["M7", 257.640, 56.000], ["M7", 257.640, 60.000], ["M7", 257.640, 64.000], ["M7", 262.120, 56.000], ["M7", 262.120, 60.000], ["M7", 262.120, 64.000], ["M7", 257.640, 136.000], ["M7", 257.640, 140.000], ["M7", 262.120, 136.000], ["M7", 262.120, 140.000]]
+sources.VDD = [["M7", 16.680, 16.000], ["M7", 16.680, 20.000], ["M7", 16.680, 24.000], ["M7", 19.880, 16.000], ["M7", 19.880, 20.000], ["M7", 19.880, 24.000], ["M7", 23.080, 16.000], ["M7", 23.080, 20.000], ["M7", 23.080, 24.000], ["M7", 16.680, 96.000], ["M7", 16.680, 100.000], ["M7", 16.680, 104.000], ["M7", 19.880, 96.000], ["M7", 19.880, 100.000], ["M7", 19.880, 104.000], ["M7", 23.080, 96.000], ["M7", 23.080, 100.000], ["M7", 23.080, 104.000], ["M7", 55.080, 56.000], ["M7", 55.080, 60.000], ["M7", 55.080, 64.000], ["M7", 58.280, 56.000], ["M7", 58.280, 60.000], ["M7", 58.280, 64.000], ["M7", 61.480, 56.000], ["M7", 61.480, 60.000], ["M7", 61.480, 64.000], ["M7", 64.680, 56.000], ["M7", 64.680, 60.000], ["M7", 64.680, 64.000], ["M7", 55.080, 136.000], ["M7", 55.080, 140.000], ["M7", 58.280, 136.000], ["M7", 58.280, 140.000], ["M7", 61.480, 136.000], ["M7", 61.480, 140.000], ["M7", 64.680, 136.000], ["M7", 64.680, 140.000], ["M7", 96.680, 16.000], ["M7", 96.680, 20.000], ["M7", 96.680, 24.000], ["M7", 99.880, 16.000], ["M7", 99.880, 20.000], ["M7", 99.880, 24.000], ["M7", 103.080, 16.000], ["M7", 103.080, 20.000], ["M7", 103.080, 24.000], ["M7", 96.680, 96.000], ["M7", 96.680, 100.000], ["M7", 96.680, 104.000], ["M7", 99.880, 96.000], ["M7", 99.880, 100.000], ["M7", 99.880, 104.000], ["M7", 103.080, 96.000], ["M7", 103.080, 100.000], ["M7", 103.080, 104.000], ["M7", 135.080, 56.000], ["M7", 135.080, 60.000], ["M7", 135.080, 64.000], ["M7", 138.280, 56.000], ["M7", 138.280, 60.000], ["M7", 138.280, 64.000], ["M7", 141.480, 56.000], ["M7", 141.480, 60.000], ["M7", 141.480, 64.000], ["M7", 144.680, 56.000], ["M7", 144.680, 60.000], ["M7", 144.680, 64.000], ["M7", 135.080, 136.000], ["M7", 135.080, 140.000], ["M7", 138.280, 136.000], ["M7", 138.280, 140.000], ["M7", 141.480, 136.000], ["M7", 141.480, 140.000], ["M7", 144.680, 136.000], ["M7", 144.680, 140.000], ["M7", 176.680, 16.000], ["M7", 176.680, 20.000], ["M7", 176.680, 24.000], ["M7", 179.880, 16.000], ["M7", 179.880, 20.000], ["M7", 179.880, 24.000], ["M7", 183.080, 16.000], ["M7", 183.080, 20.000], ["M7", 183.080, 24.000], ["M7", 176.680, 96.000], ["M7", 176.680, 100.000], ["M7", 176.680, 104.000], ["M7", 179.880, 96.000], ["M7", 179.880, 100.000], ["M7", 179.880, 104.000], ["M7", 183.080, 96.000], ["M7", 183.080, 100.000], ["M7", 183.080, 104.000], ["M7", 215.080, 56.000], ["M7", 215.080, 60.000], ["M7", 215.080, 64.000], ["M7", 218.280, 56.000], ["M7", 218.280, 60.000], ["M7", 218.280, 64.000], ["M7", 221.480, 56.000], ["M7", 221.480, 60.000], ["M7", 221.480, 64.000], ["M7", 224.680, 56.000], ["M7", 224.680, 60.000], ["M7", 224.680, 64.000], ["M7", 215.080, 136.000], ["M7", 215.080, 140.000], ["M7", 218.280, 136.000], ["M7", 218.280, 140.000], ["M7", 221.480, 136.000], ["M7", 221.480, 140.000], ["M7", 224.680, 136.000], ["M7", 224.680, 140.000], ["M7", 256.680, 16.000], ["M7", 256.680, 20.000], ["M7", 256.680, 24.000], ["M7", 259.880, 16.000], ["M7", 259.880, 20.000], ["M7", 259.880, 24.000], ["M7", 263.080, 16.000], ["M7", 263.080, 20.000], ["M7", 263.080, 24.000], ["M7", 256.680, 96.000], ["M7", 256.680, 100.000], ["M7", 256.680, 104.000], ["M7", 259.880, 96.000], ["M7", 259.880, 100.000], ["M7", 259.880, 104.000], ["M7", 263.080, 96.000], ["M7", 263.080, 100.000], ["M7", 263.080, 104.000]]
+sources.VSS = [["M7", 15.080, 56.000], ["M7", 15.080, 60.000], ["M7", 15.080, 64.000], ["M7", 18.280, 56.000], ["M7", 18.280, 60.000], ["M7", 18.280, 64.000], ["M7", 21.480, 56.000], ["M7", 21.480, 60.000], ["M7", 21.480, 64.000], ["M7", 24.680, 56.000], ["M7", 24.680, 60.000], ["M7", 24.680, 64.000], ["M7", 15.080, 136.000], ["M7", 15.080, 140.000], ["M7", 18.280, 136.000], ["M7", 18.280, 140.000], ["M7", 21.480, 136.000], ["M7", 21.480, 140.000], ["M7", 24.680, 136.000], ["M7", 24.680, 140.000], ["M7", 56.680, 16.000], ["M7", 56.680, 20.000], ["M7", 56.680, 24.000], ["M7", 59.880, 16.000], ["M7", 59.880, 20.000], ["M7", 59.880, 24.000], ["M7", 63.080, 16.000], ["M7", 63.080, 20.000], ["M7", 63.080, 24.000], ["M7", 56.680, 96.000], ["M7", 56.680, 100.000], ["M7", 56.680, 104.000], ["M7", 59.880, 96.000], ["M7", 59.880, 100.000], ["M7", 59.880, 104.000], ["M7", 63.080, 96.000], ["M7", 63.080, 100.000], ["M7", 63.080, 104.000], ["M7", 95.080, 56.000], ["M7", 95.080, 60.000], ["M7", 95.080, 64.000], ["M7", 98.280, 56.000], ["M7", 98.280, 60.000], ["M7", 98.280, 64.000], ["M7", 101.480, 56.000], ["M7", 101.480, 60.000], ["M7", 101.480, 64.000], ["M7", 104.680, 56.000], ["M7", 104.680, 60.000], ["M7", 104.680, 64.000], ["M7", 95.080, 136.000], ["M7", 95.080, 140.000], ["M7", 98.280, 136.000], ["M7", 98.280, 140.000], ["M7", 101.480, 136.000], ["M7", 101.480, 140.000], ["M7", 104.680, 136.000], ["M7", 104.680, 140.000], ["M7", 136.680, 16.000], ["M7", 136.680, 20.000], ["M7", 136.680, 24.000], ["M7", 139.880, 16.000], ["M7", 139.880, 20.000], ["M7", 139.880, 24.000], ["M7", 143.080, 16.000], ["M7", 143.080, 20.000], ["M7", 143.080, 24.000], ["M7", 136.680, 96.000], ["M7", 136.680, 100.000], ["M7", 136.680, 104.000], ["M7", 139.880, 96.000], ["M7", 139.880, 100.000], ["M7", 139.880, 104.000], ["M7", 143.080, 96.000], ["M7", 143.080, 100.000], ["M7", 143.080, 104.000], ["M7", 175.080, 56.000], ["M7", 175.080, 60.000], ["M7", 175.080, 64.000], ["M7", 178.280, 56.000], ["M7", 178.280, 60.000], ["M7", 178.280, 64.000], ["M7", 181.480, 56.000], ["M7", 181.480, 60.000], ["M7", 181.480, 64.000], ["M7", 184.680, 56.000], ["M7", 184.680, 60.000], ["M7", 184.680, 64.000], ["M7", 175.080, 136.000], ["M7", 175.080, 140.000], ["M7", 178.280, 136.000], ["M7", 178.280, 140.000], ["M7", 181.480, 136.000], ["M7", 181.480, 140.000], ["M7", 184.680, 136.000], ["M7", 184.680, 140.000], ["M7", 216.680, 16.000], ["M7", 216.680, 20.000], ["M7", 216.680, 24.000], ["M7", 219.880, 16.000], ["M7", 219.880, 20.000], ["M7", 219.880, 24.000], ["M7", 223.080, 16.000], ["M7", 223.080, 20.000], ["M7", 223.080, 24.000], ["M7", 216.680, 96.000], ["M7", 216.680, 100.000], ["M7", 216.680, 104.000], ["M7", 219.880, 96.000], ["M7", 219.880, 100.000], ["M7", 219.880, 104.000], ["M7", 223.080, 96.000], ["M7", 223.080, 100.000], ["M7", 223.080, 104.000], ["M7", 255.080, 56.000], ["M7", 255.080, 60.000], ["M7", 255.080, 64.000], ["M7", 258.280, 56.000], ["M7", 258.280, 60.000], ["M7", 258.280, 64.000], ["M7", 261.480, 56.000], ["M7", 261.480, 60.000], ["M7", 261.480, 64.000], ["M7", 264.680, 56.000], ["M7", 264.680, 60.000], ["M7", 264.680, 64.000], ["M7", 255.080, 136.000], ["M7", 255.080, 140.000], ["M7", 258.280, 136.000], ["M7", 258.280, 140.000], ["M7", 261.480, 136.000], ["M7", 261.480, 140.000], ["M7", 264.680, 136.000], ["M7", 264.680, 140.000]]
