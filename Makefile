@@ -51,15 +51,27 @@ ci: clean
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sign-off: a clean build to GDS, the whole sign-off run in both modes, then the project's own checks
-# Each step goes on when an earlier one fails, so that one call gives every figure.
+# sign-off: a clean build to GDS, the hand-off views, the whole sign-off run in both modes, then the project's
+# own checks
+# Each step goes on when an earlier one fails, so that one call gives every figure. The sign-off run writes its
+# figures to runs/signoff.csv, and the console of each step is kept in build/signoff_console for the run record.
+SIGNOFF_CONSOLE = $(BUILD)/signoff_console
+
 .PHONY: signoff
 signoff: clean
-	$(MAKE) gds
+	mkdir -p $(SIGNOFF_CONSOLE)
+	{ $(MAKE) --no-print-directory gds; echo $$? > $(SIGNOFF_CONSOLE)/gds.status; } 2>&1 | tee $(SIGNOFF_CONSOLE)/gds.txt
+	test "$$(cat $(SIGNOFF_CONSOLE)/gds.status)" = 0
 	status=0; \
-	$(MAKE) routed-timing || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
-	$(MAKE) final-checks || status=1; \
+	for step in routed-timing views; do \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
+	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record > $(SIGNOFF_CONSOLE)/signoff.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_CONSOLE)/signoff.txt; \
+	$(MAKE) --no-print-directory final-checks > $(SIGNOFF_CONSOLE)/final-checks.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_CONSOLE)/final-checks.txt; \
+	echo "make signoff: exit $$status"; \
 	exit $$status
 
 # pictures of the routed block for the documents
@@ -80,7 +92,8 @@ layout-picture: $(if $(filter $(FLOW_RESULTS)/6_final.def,$(LAYOUT_DEF)),gds)
 	test -s doc/layout_routed.png
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence $(BUILD)/views
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence $(BUILD)/views $(BUILD)/checks \
+	  $(SIGNOFF_CONSOLE)
 
 include checks.mk
 
