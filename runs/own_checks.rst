@@ -139,6 +139,8 @@ layout-checks     database with 30% of the cells swapped to their      FAIL slvt
 layout-checks     database with ten more 2 um VDD straps on M6         FAIL track_share_M6: 33.0%
 layer-check       DEF with an M8 segment on a supply net, and a GDS    both files reported, layer check: FAIL
                   with one box on layer 80/0
+placement check   placed database of 88c0c00 with one cell moved       FAIL keep_outs: 1 cells in the 9.0 um pin
+                  7.5 um west of a macro's pin edge                    channels (the 6 um check before it passed)
 clock-slew        functional constraints plus                          18,207 clock pins over the limit
                   ``set_max_transition -clock_path 50`` on clk_core    (no tree at placement), exit 1
                   and clk_axi
