@@ -266,7 +266,8 @@ proc clock_port {iterm} {
   return ""
 }
 
-# The next flop on a chain, or the scan output, may lie behind buffers, hold buffers or inverters that repair added.
+# The next flop on a chain, or the scan output, may lie behind buffers, hold buffers or inverters that synthesis or
+# repair added, clock-class inverters (CKINVDC) included.
 proc buffered_loads {net} {
   set nets [list $net]
   set seen {}
@@ -274,7 +275,7 @@ proc buffered_loads {net} {
     set current [lindex $nets $index]
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && $output ni $nets} {
           lappend nets $output
