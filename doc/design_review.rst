@@ -4,9 +4,9 @@ Design review
 The plan was reviewed twice against the requirements before any RTL was written, by reviewers who
 had no part in it. Each finding below was worked as a concrete case and is kept with its fix and
 the test or run that covers it. Findings R1 to R11 come from the first review and C1 to C4 from the
-second. Every covering test and run named below was run on the frozen RTL and passes, except the
-``ir`` check of R9, which reads 3.04% and 3.33% and is listed in ``signoff/pending``. The records
-are in ``runs/``.
+second. Every covering test and run named below was run on the frozen RTL with the clock gate of the
+AXI configuration registers (commit 31d9cc7) and passes, the ``ir`` check of R9 included (2.07% and
+2.04%). The records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1

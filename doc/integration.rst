@@ -94,17 +94,17 @@ corner, VDD and VSS alternating as a checkerboard, VDD where column plus row is 
 lands from above on a 10 um square of its own rail's M7 straps, and the other rail's straps pass
 beneath it. The die holds seven columns and four rows of whole landings, 14 bumps of each rail.
 
-The M7 straps are 0.416 um wide at a pitch of 4.48 um, VDD and VSS alternating, and run across the
-core from south to north. They are the block's supply pins in the abstract: 64 straps of VDD and 65
-of VSS. The grid below them (M1 and M2 followpins, straps on M3 to M6) is covered by the
+The M7 straps are 0.288 um wide at a pitch of 3.2 um per rail, VDD and VSS alternating, and run
+across the core from south to north. They are the block's supply pins in the abstract: 91 straps of
+VDD and 91 of VSS. The grid below them (M1 and M2 followpins, straps on M3 to M6) is covered by the
 obstructions.
 
-The sign-off sources are the points where a rail's straps cross its bumps' landings, 82 for VDD and
-87 for VSS. ``flow/bump_sources.py`` derives them from the block's DEF and they stand under
+The sign-off sources are the points where a rail's straps cross its bumps' landings, 132 for VDD
+and 134 for VSS. ``flow/bump_sources.py`` derives them from the block's DEF and they stand under
 ``[power]`` in ``signoff/pirita_fde.toml``. The static drop limit of 2.5% per rail is measured from
 these landings inward, so the package, the bumps and the chip's layers above M7 are the chip's
-budget and not the block's. At commit 88c0c00 the drop is open at 3.04% on VDD and 3.33% on VSS
-(sign-off figure), on 93.4 mW of macro power where the specification sets 29 mW.
+budget and not the block's. The sign-off, with every SRAM at its own Liberty power on the workload
+(64 mW of the 92.6 mW), reads 2.07% on VDD and 2.04% on VSS at regfiles along the south edge.
 
 Checked against the LEF, in which ``flow/views/finish_abstract.py`` finds every source point of
 ``[power]`` on an M7 strap of its own rail, and against the sign-off's ``ir`` check.
