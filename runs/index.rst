@@ -81,3 +81,39 @@ estimates.
      - not run
      - not run
      - model arcs within 0.8 ps of the paths
+   * - :doc:`ir_closure` (power and drop alone, SRAMs at their own power)
+     - 88c0c00 (database)
+     - sign-off ``power``, ``ir``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - IR 2.40% VDD, 2.48% VSS, 92.8 mW
+   * - :doc:`ir_closure` (grid rebuilt on the routed placement, eight grids)
+     - 88c0c00 (database)
+     - drop analysis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - chosen grid 14.0 and 13.7 mV (estimate)
+   * - :doc:`ir_closure` (new grid through the flow)
+     - da2fac5
+     - routing, sign-off ``power``, ``ir``
+     - +11.0 (flow, func SS)
+     - 0
+     - +20.5 (flow)
+     - 0
+     - 0
+     - IR 2.07% VDD, 2.04% VSS, 92.6 mW
+   * - :doc:`closure_signoff` (``make signoff``, clean clone)
+     - 31d9cc7
+     - sign-off
+     - +19.2 (func SS)
+     - 0
+     - +19.8 (FF)
+     - 0
+     - 0
+     - 15,710 cells, 53.5%; SIGNOFF PASS, chain trace of the final checks failed
