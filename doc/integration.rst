@@ -8,9 +8,9 @@ interface faces one edge: the AFE samples enter from the west, the soft bits lea
 AXI4-Lite slave is on the north edge and clocks, core reset and scan are on the south edge. Ports and
 registers are specified in :doc:`interface` and the budgets are derived in :doc:`plan`.
 
-Figures below marked as sign-off figures are those of the sign-off of commit 88c0c00, as
-``README.rst`` gives them. Figures read from the views come from ``make views`` on the routed
-database of the same commit (``runs/handoff_views.rst``).
+Sign-off figures below are those of the sign-off of 31d9cc7 (``runs/closure_signoff.rst``).
+Figures read from the views come from ``make views`` on the routed database of 31d9cc7
+(``runs/handoff_views.rst``).
 
 Views
 -----
@@ -21,7 +21,7 @@ Views
     make views VIEWS_SOURCE=/path/to/results/asap7/pirita_fde/base
 
 The target runs each step once, prints the run time of each and stops at the first check that
-fails. On the database of commit 88c0c00 it took under a minute on 4 threads.
+fails. On the routed database of 31d9cc7 it took 45 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +66,11 @@ Outline
 -------
 
 The die is 290.52 by 145.26 um (42,201 um\ :sup:`2`) with its origin at the lower left corner, and
-the core is 1.08 to 289.44 um by 1.08 to 144.18 um (``flow/config.mk``). The abstract is a block of
-that size with its origin at (0, 0). It obstructs M1 to M7 over the whole die, so the chip routes no
-signal across the block on those layers, and it leaves V7 and all above free for the chip's supply.
+the core is 1.08 to 289.44 um by 1.08 to 144.18 um (``flow/config.mk``). The routed block holds
+109,269 cells at a utilization of 50.2% placed and 53.5% routed (sign-off of 31d9cc7). The abstract
+is a block of that size with its origin at (0, 0). It obstructs M1 to M7 over the whole die, so the
+chip routes no signal across the block on those layers, and it leaves V7 and all above free for the
+chip's supply.
 The 21 SRAM macros lie inside the block and have no pins at its boundary. The kit's fake macros
 have no layout, so they stand in the GDS as empty cells of their masters' names, which the chip
 fills with the memories' real layout. Checked against the LEF (``SIZE``) and the DEF of the
@@ -83,8 +85,9 @@ table is generated from the abstract of the routed block, so it is checked again
 
 .. include:: integration_pins.rst
 
-The AXI pins lie within 45 um of the middle of the north edge and ``clk_core`` enters at the
-middle of the south edge (sign-off figure, own checks ``pin_sides`` and ``axi_middle``).
+The AXI pins lie within 40 um of the middle of the north edge, inside the 45 um of the own check
+``axi_middle``, and ``clk_core`` enters 0.96 um east of the middle of the south edge (abstract of
+``make views`` on 31d9cc7).
 
 Supply
 ------
@@ -95,16 +98,17 @@ lands from above on a 10 um square of its own rail's M7 straps, and the other ra
 beneath it. The die holds seven columns and four rows of whole landings, 14 bumps of each rail.
 
 The M7 straps are 0.288 um wide at a pitch of 3.2 um per rail, VDD and VSS alternating, and run
-across the core from south to north. They are the block's supply pins in the abstract: 91 straps of
-VDD and 91 of VSS. The grid below them (M1 and M2 followpins, straps on M3 to M6) is covered by the
-obstructions.
+across the core from south to north. They are the block's supply pins in the abstract: 90 straps of
+VDD and 90 of VSS (``make views`` on 31d9cc7). The grid below them (M1 and M2 followpins, straps on
+M3 to M6) is covered by the obstructions.
 
 The sign-off sources are the points where a rail's straps cross its bumps' landings, 132 for VDD
 and 134 for VSS. ``flow/bump_sources.py`` derives them from the block's DEF and they stand under
 ``[power]`` in ``signoff/pirita_fde.toml``. The static drop limit of 2.5% per rail is measured from
 these landings inward, so the package, the bumps and the chip's layers above M7 are the chip's
-budget and not the block's. The sign-off, with every SRAM at its own Liberty power on the workload
-(64 mW of the 92.6 mW), reads 2.07% on VDD and 2.04% on VSS at regfiles along the south edge.
+budget and not the block's. The static drop is 2.07% on VDD and 2.04% on VSS, with every SRAM at
+its own Liberty power on the workload (sign-off of 31d9cc7). The worst drops lie at regfiles along
+the south edge (``runs/ir_closure.rst``).
 
 Checked against the LEF, in which ``flow/views/finish_abstract.py`` finds every source point of
 ``[power]`` on an M7 strap of its own rail, and against the sign-off's ``ir`` check.
@@ -142,7 +146,7 @@ registers, so the chip's registers that exchange data with the block must be clo
 arrival. The boundary constraints name, for each clock, the register whose clock pin lies nearest
 the mean, and the Liberty models give the tree as clock-tree arcs. The reference registers were
 reached at these times after the edge at the pin, early to late, with parasitics and without
-derates:
+derates (model sessions of ``make views`` on 31d9cc7):
 
 .. list-table::
    :header-rows: 1
@@ -152,23 +156,23 @@ derates:
      - TT, ps
      - FF, ps
    * - ``clk_core``
-     - 315 to 334
-     - 227 to 240
-     - 177 to 187
+     - 339 to 360
+     - 246 to 260
+     - 193 to 203
    * - ``clk_axi``
-     - 356 to 365
-     - 249 to 255
-     - 187 to 191
+     - 371 to 382
+     - 258 to 264
+     - 192 to 197
    * - ``clk_afe``
-     - 116 to 122
-     - 84 to 88
-     - 65 to 69
+     - 112 to 118
+     - 80 to 84
+     - 61 to 64
 
 ``clk_axi`` passes nine delay buffers ahead of its tree, which balance it to the ``clk_core``
-registers that exchange data with it. At sign-off the clock skew is 44 ps, the
-latency 367 ps and the clock-pin slew 35 ps at TT, and the port registers lie within 13 ps of their
-mean (sign-off figures). Checked against the SDC, the Liberty models and the sign-off's ``clocks``
-check.
+registers that exchange data with it. The port skew at SS is 31.2 ps on ``clk_core``, 1.9 ps on
+``clk_axi`` and 1.0 ps on ``clk_afe``, against limits of 45.5, 90.9 and 113.6 ps, and the largest
+slew at the 18,638 clock pins is 35.4 ps at TT, against 60 ps (sign-off of 31d9cc7). Checked
+against the SDC, the Liberty models and the sign-off's ``clocks`` check.
 
 Resets
 ------
@@ -233,12 +237,12 @@ and a chain of odd length delivers its bits inverted.
      - 72
      - true
 
-The chains hold 18,595 scan flops. ``scan_en`` high selects the shift path of every scan flop and
-is the test enable of every clock gate. ``scan_mode`` high holds every domain out of reset, so that
-the reset ports pass straight through the synchronizers. The tester drives each clock from its own
-channel at 10 ns (100 MHz) with both controls high, either one clock at a time or all three
-together, and holds the resets steady while it shifts. Capture is not a timing mode, so capture at
-speed is not covered by the views.
+The chains hold 18,595 scan flops (chain trace of ``make views`` on 31d9cc7). ``scan_en`` high
+selects the shift path of every scan flop and is the test enable of every clock gate. ``scan_mode``
+high holds every domain out of reset, so that the reset ports pass straight through the
+synchronizers. The tester drives each clock from its own channel at 10 ns (100 MHz) with both
+controls high, either one clock at a time or all three together, and holds the resets steady while
+it shifts. Capture is not a timing mode, so capture at speed is not covered by the views.
 
 Checked against the netlist, whose chains ``tests/scan/chain_map.py`` traces in ``make views``
 (``build/views/scan/chains.txt``), the shift simulation of every chain in ``make final-checks``,
@@ -289,8 +293,10 @@ paths when the chip's registers are clocked at the mean arrivals given above.
 
 The boundary constraints carry no derate. The block's own sign-off adds 5% early and late on cells
 and nets, and 10% on the SRAM macros, whose views are typical only. With these, setup slack at SS
-is +21.2 ps in ``func`` and +502 ps in ``shift``, and hold slack is +51.4 ps at SS and +19.8 ps at FF
-in both modes (sign-off figures). Checked against the SDC and the sign-off's ``slack`` check.
+is +19.2 ps in ``func`` and +508 ps in ``shift``, and hold slack is +49.0 ps at SS, +32.8 ps at TT
+and +19.8 ps at FF in both modes (sign-off of 31d9cc7). Without derates, the boundary constraints
+give +57.3 ps setup and +56.3 ps hold in ``func`` and +520.0 ps and +56.3 ps in ``shift`` at SS
+(``make views`` on 31d9cc7). Checked against the SDC and the sign-off's ``slack`` check.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -307,9 +313,9 @@ at every corner, and each model's header comment says so.
 ``s_axi_wdata[0]``, and the late and early clock-to-output delays of ``sb_soft[0]`` and
 ``s_axi_rdata[0]``, with the block's own paths reported in the same session. It interpolates the
 model's tables at the slews and the load of the reported path and fails on a difference above
-2 ps. At all three corners every arc agreed within 0.8 ps (``runs/handoff_views.rst``). The
-setup of an AXI input is negative and its hold is large (-108 ps and +239 ps at SS), because
-``clk_axi`` reaches its registers about 360 ps after the pin.
+2 ps. At all three corners every arc agreed within 0.75 ps, and the setup of an AXI input is
+negative and its hold is large (-103.6 ps and +227.0 ps at SS), because ``clk_axi`` reaches its
+registers 370 to 386 ps after the pin (``make views`` on 31d9cc7).
 
 Function, latency and throughput
 --------------------------------
@@ -319,7 +325,7 @@ The register map, the AXI transfers and the behaviour at each interface are spec
 of one cycle, against the limit of 1,400 (bench ``test=workload`` on the RTL
 and on the routed netlist, ``make final-checks``). The chain takes one 512-chip window every 256
 core cycles, 9% above the line rate of 1.76 Gchip/s (bench ``test=capacity`` at a ``clk_afe`` of
-2.078 ns). Both are sign-off figures of commit 88c0c00.
+2.078 ns). Both are figures of the sign-off of 31d9cc7.
 
 Technology
 ----------
@@ -348,9 +354,10 @@ Estimates and omissions
      - The SRAM macros have typical Liberty views only. Every figure on a macro path, in the
        sign-off and in the Liberty models, is an estimate.
    * - power
-     - The workload draws 121.8 mW, of which 93.4 mW in the macros (sign-off figure). The macro
-       share adds the specification's power per macro to the fake macros' own Liberty power, so it
-       is an estimate, and so is the IR drop that rests on it.
+     - The workload draws 92.6 mW, of which about 64 mW in the 21 SRAMs at their own Liberty
+       power, with nothing added (sign-off of 31d9cc7). The specification gives 2 mW per 256-word
+       SRAM and 1 mW per smaller one, 29 mW in all. The power and the IR drop rest on the
+       typical-only SRAM views and on the workload, so both are estimates.
    * - Liberty models
      - functional mode only, no power, no derate or uncertainty, reset ports as data inputs. Path
        exceptions that end on the block's inner pins are left out, which touches only the reset

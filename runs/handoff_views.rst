@@ -7,7 +7,7 @@ the whole sign-off (``final_signoff``), by the scripts of the commit that adds t
     make views VIEWS_SOURCE=<clone of 88c0c00>/build/flow/results/asap7/pirita_fde/base
 
 Every step passed, in 56 s on 4 threads from an empty ``build/views`` (46 s in an earlier run of the
-same scripts).
+same scripts). The views of the later layout of commit 31d9cc7 are recorded in the last section.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,171 @@ The abstract was read back, not placed in a top and routed to. The models were c
 block's own paths, not timed in a top against the flat netlist. The SPEF files were read by the
 same tool that wrote them. The reference registers were chosen at SS only, so at TT and FF another
 register may lie nearer the mean.
+
+Views of 31d9cc7
+----------------
+
+The views were built again from the routed database of commit 31d9cc7, the layout of the sign-off
+from ``make signoff`` (``runs/closure_signoff.rst``), with the view scripts of that commit, which
+are unchanged at the commit that adds this section. Since 88c0c00 the AXI configuration registers
+have a clock gate, the netlist was synthesized again and the grid is that of
+``runs/ir_closure.rst``.
+
+The checkout's ``build/`` links to a build whose derived platform is older than the checkout's own
+files, so make would have derived the platform again inside that build. The stamp was therefore
+named as old, and the views use the platform of the flow run. The option must also go in
+``MAKEFLAGS`` on the command line, because make does not pass ``-o`` on to the inner make of
+``views``::
+
+    stamp=$PWD/build/platform/asap7_7m/derived.stamp
+    make -o $stamp views MAKEFLAGS="-o $stamp"
+    make -o $stamp pin-table PIN_TABLE_SOURCE="the routed block of commit 31d9cc7"
+
+Every step but the copies of the GDS and the netlist ran again, and every check passed, in 45 s on
+4 threads. The two copies already in ``build/views`` are byte-identical to ``6_final.gds`` and
+``6_final.v`` of the database. The second command wrote the pin table of ``doc/integration.rst``
+from the new abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 88c0c00, s
+     - 31d9cc7, s
+   * - abstract, then its supply pins and obstructions
+     - 0.6 and 0.6
+     - 0.60 and 0.49
+   * - reference registers (SS)
+     - 8.4
+     - 6.47
+   * - timing model and parasitics at SS, TT and FF
+     - 8.0, 7.7 and 9.1
+     - 6.88, 6.84 and 7.11
+   * - cell models and chain trace of the netlist
+     - 7.6 and 3.1
+     - 5.25 and 2.15
+   * - layer check of the GDS and the abstract
+     - 3.3
+     - 2.71
+   * - model check at SS, TT and FF
+     - 0.3 each
+     - 0.21, 0.24 and 0.21
+   * - boundary timing of ``func`` and ``shift`` at SS
+     - 2.8 and 2.2
+     - 2.10 and 1.43
+
+The model check compared the same eight arcs (``build/views/reports/model_check_*.txt``). Setup
+and hold agree to 0.01 ps, and the clock-to-output delays differ by up to 0.75 ps. Values in ps,
+tolerance 2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS model
+     - SS report
+     - TT model
+     - TT report
+     - FF model
+     - FF report
+   * - ``afe_data[0]`` setup to ``clk_afe``
+     - 19.78
+     - 19.78
+     - 7.12
+     - 7.12
+     - 3.66
+     - 3.66
+   * - ``afe_data[0]`` hold to ``clk_afe``
+     - 17.64
+     - 17.64
+     - 19.88
+     - 19.88
+     - 19.93
+     - 19.93
+   * - ``sb_soft[0]`` from ``clk_core``, late
+     - 550.87
+     - 550.36
+     - 378.42
+     - 378.18
+     - 281.13
+     - 280.82
+   * - ``sb_soft[0]`` from ``clk_core``, early
+     - 518.83
+     - 518.86
+     - 359.45
+     - 359.47
+     - 268.77
+     - 268.78
+   * - ``s_axi_wdata[0]`` setup to ``clk_axi``
+     - -103.56
+     - -103.56
+     - -82.29
+     - -82.29
+     - -64.27
+     - -64.27
+   * - ``s_axi_wdata[0]`` hold to ``clk_axi``
+     - 226.95
+     - 226.95
+     - 165.52
+     - 165.52
+     - 129.38
+     - 129.38
+   * - ``s_axi_rdata[0]`` from ``clk_axi``, late
+     - 577.67
+     - 576.92
+     - 389.49
+     - 389.26
+     - 283.66
+     - 283.52
+   * - ``s_axi_rdata[0]`` from ``clk_axi``, early
+     - 538.84
+     - 539.06
+     - 369.97
+     - 370.36
+     - 273.04
+     - 273.18
+
+The checks and the sessions gave, against the views of 88c0c00:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check or figure
+     - 88c0c00
+     - 31d9cc7
+   * - supply pins of the abstract (M7 straps)
+     - 64 VDD and 65 VSS, 0.416 um, pitch 4.48 um
+     - 90 VDD and 90 VSS, 0.288 um, pitch 3.2 um
+   * - sources of ``[power]`` on a strap of their rail
+     - all 82 VDD and 87 VSS
+     - all 132 VDD and 134 VSS
+   * - abstract read by OpenROAD
+     - 199 signal pins and the two supply pins, 38 kB
+     - 199 signal pins and the two supply pins, 40 kB
+   * - layer check
+     - PASS
+     - PASS, 6 files hold nothing above M7
+   * - chain trace
+     - 16 chains, 18,595 scan flops
+     - PASS, 16 chains hold 18,595 of 18,595 scan flops
+   * - model check, largest difference
+     - PASS at all corners, 0.8 ps
+     - PASS at all corners, 0.75 ps
+   * - worst slack of the model sessions, setup and hold
+     - SS +60.8 and +55.8, TT +312.7 and +36.1, FF +411.5 and +23.1 ps
+     - SS +57.3 and +56.3, TT +307.5 and +36.3, FF +410.1 and +22.7 ps
+   * - boundary timing at SS, setup and hold
+     - ``func`` +60.8 and +55.8, ``shift`` +513.5 and +55.8 ps
+     - ``func`` +57.3 and +56.3, ``shift`` +520.0 and +56.3 ps, TNS 0
+
+The reference registers are ``u_golay.u_stage3.g_lanes.u_delay_odd.line[1][13]$_DFFE_PP_`` for
+``clk_core``, ``u_axi_regs.s_axi_rdata[9]$_DFFE_PP_`` for ``clk_axi`` and
+``u_afe_fifo.storage[3][42]$_DFFE_PP_`` for ``clk_afe``.
+Both boundary sessions warn that the three reset ports have no input delay, as intended, because
+the crossing constraints bound them with ``set_max_delay``. The worst hold at FF fell by 0.4 ps,
+and at SS the AXI setup arc rose by 4.5 ps and the hold arc fell by 11.7 ps. All slacks of the
+sessions are without derates.
+
+The checks were not run again on bad inputs, so they rest on the failures recorded above. What the
+earlier record lists as not checked still holds for these views.

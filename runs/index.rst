@@ -81,3 +81,12 @@ estimates.
      - not run
      - not run
      - model arcs within 0.8 ps of the paths
+   * - :doc:`handoff_views` (views of the 31d9cc7 layout)
+     - 31d9cc7 (database)
+     - hand-off views
+     - +57.3 (func SS, no derates)
+     - 0
+     - +22.7 (FF, no derates)
+     - not run
+     - not run
+     - model arcs within 0.75 ps of the reports
