@@ -117,3 +117,12 @@ estimates.
      - 0
      - 0
      - 15,710 cells, 53.5%; SIGNOFF PASS, chain trace of the final checks failed
+   * - :doc:`handoff_views` (views of the 31d9cc7 layout)
+     - 31d9cc7 (database)
+     - hand-off views
+     - +57.3 (func SS, no derates)
+     - 0
+     - +22.7 (FF, no derates)
+     - not run
+     - not run
+     - model arcs within 0.75 ps of the reports
