@@ -428,6 +428,16 @@ M6. M7 straps are 0.288 um wide every 3.2 um per rail, so that each 10 um landin
 four straps of its rail. The grid study of the first floorplan and the drop analysis behind these
 pitches are in ``runs/``.
 
+Routing and ECO
+---------------
+
+Setup and hold are repaired once more on the extracted wires after the detailed route. An ECO stage
+(``make eco``, ``flow/eco.tcl``) then reads the filled, routed database, extracts it, reads the
+parasitics at the slow and the fast corner, and repairs setup at SS, hold at FF, slew and
+capacitance only where one of them fails, routing the touched nets again. Its database is the one
+that the finish stage writes out, so the last violations of a later run are fixed there and
+``make`` rebuilds it from the committed scripts.
+
 Clock tree and test
 -------------------
 
