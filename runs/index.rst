@@ -126,3 +126,12 @@ estimates.
      - not run
      - not run
      - model arcs within 0.75 ps of the reports
+   * - :doc:`release_1_0` (``make signoff`` and ``--release``, clean clone)
+     - 758f5bb
+     - release sign-off
+     - +19.2 (func SS)
+     - 0
+     - +19.8 (FF)
+     - 0
+     - 0
+     - 15,710 cells, 53.5%; SIGNOFF PASS, release bars PASS, final checks 5 of 5

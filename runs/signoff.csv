@@ -2,16 +2,16 @@ name,figure,value
 pirita_fde,bench_block_cycles,256
 pirita_fde,bench_latency_cycles,1128
 pirita_fde,bench_latency_spread_cycles,1
-pirita_fde,cell_area_um2,15703.8
+pirita_fde,cell_area_um2,15709.7
 pirita_fde,core_area_um2,41264.3
 pirita_fde,die_area_um2,42200.9
 pirita_fde,excepted_endpoints,188
 pirita_fde,exceptions,14
-pirita_fde,hold_slack_ns,0.019838
+pirita_fde,hold_slack_ns,0.019809
 pirita_fde,max_delays_ns,0.909
 pirita_fde,period_ns,0.909
-pirita_fde,power_mw,121.84
-pirita_fde,setup_slack_ns,0.021185
-pirita_fde,synth_cells,88035
-pirita_fde,timed_endpoints,75850
-pirita_fde,wire_length_um,466998
+pirita_fde,power_mw,92.5862
+pirita_fde,setup_slack_ns,0.019197
+pirita_fde,synth_cells,88197
+pirita_fde,timed_endpoints,75852
+pirita_fde,wire_length_um,451298
