@@ -370,8 +370,8 @@ of about 290 by 145 um. The height is rounded up to 145.26 um so that the fourth
 bumps (y = 140 um, with its 10 um landing) lies on the die, since with three rows the VSS drop
 reached 3.6%. The outline fixed at RTL freeze is therefore a die of 290.52 by 145.26 um
 (42,201 um\ :sup:`2`) with a core of 288.36 by 143.10 um (41,264 um\ :sup:`2`) inside a 1.08 um
-margin. Placement fills 50.1% of that core with cells, taps and macros, and 53.4% after the clock
-trees, hold repair and routing.
+margin. Placement fills 50.2% of that core with cells, taps and macros, and 53.5% after the clock
+trees, hold repair and routing (release 1.0).
 
 .. list-table::
    :header-rows: 1

@@ -73,3 +73,7 @@ Liberty power, about 3 mW each at 1.1 GHz, so the macros carry 93.4 mW where the
 sets 29 mW. The grid study at the specified macro power estimated 2.35% and 2.20%. Both figures
 rest on the typical-only SRAM views and are estimates. Two designs of the grid have been judged,
 and the item stays in ``signoff/pending`` with these figures.
+
+The limits were later changed so that the drop analysis takes each SRAM at its own Liberty power
+and adds nothing. The same database then read 2.40% and 2.48%, and the grid change that followed
+is in ``ir_closure.rst``.
