@@ -5,12 +5,16 @@ set_propagated_clock [all_clocks]
 # extracted wires, read at each corner
 # The routed design is extracted once with the platform's rules, and the result is read for the slow and the fast
 # corner, as the routed timing report does.
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+proc read_extracted_wires {} {
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+
+read_extracted_wires
 
 proc report_closure {label} {
   set closure [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
@@ -91,10 +95,6 @@ global_connect
 check_placement
 
 # closure after the repair, on the new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+read_extracted_wires
 report_closure after
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
