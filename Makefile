@@ -191,9 +191,7 @@ $(VIEWS_DIR)/platform/%: $(PLATFORM_STAMP)
 $(VIEWS_DIR)/scan/chains.txt: $(VIEWS_DIR)/pirita_fde.v tests/gate/cell_models.py tests/scan/chain_map.py $(GATE_MODELS) \
   $(PLATFORM_STAMP)
 	mkdir -p $(@D) $(VIEWS_WORK) $(VIEWS_REPORTS)
-	$(call view_timer,cell models) python3 tests/gate/cell_models.py --netlist $< $(addprefix --models ,$(GATE_MODELS)) \
-	  --empty 'TAPCELL*' --empty 'FILLER*' --empty 'DECAP*' -o $(VIEWS_WORK)/cells.sv \
-	  $$(for library in $(LIBRARY_DIR)/asap7sc7p5t_*VT_SS_*; do echo --liberty $$library; done)
+	$(call view_timer,cell models) $(call cell_models,$<,$(VIEWS_WORK)/cells.sv)
 	$(call view_timer,chain trace) python3 tests/scan/chain_map.py $< $(VIEWS_WORK)/cells.sv --map $(@D)/chains.hex > $@.new \
 	  || (cat $@.new; exit 1)
 	mv $@.new $@

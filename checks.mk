@@ -21,11 +21,14 @@ VERILATOR_GATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x
   --timescale 1ns/1ps -j $(NUM_CORES)
 GATE_RUN = +verilator+rand+reset+2 +verilator+seed+1
 
+# cell_models: the models of the cells in netlist $(1), written to $(2)
+cell_models = python3 tests/gate/cell_models.py --netlist $(1) $(addprefix --models ,$(GATE_MODELS)) \
+  --empty 'TAPCELL*' --empty 'FILLER*' --empty 'DECAP*' -o $(2) \
+  $$(for library in $(LIBRARY_DIR)/asap7sc7p5t_*VT_SS_*; do echo --liberty $$library; done)
+
 $(CHECK_CELLS): $(CHECK_NETLIST) tests/gate/cell_models.py $(GATE_MODELS)
 	mkdir -p $(@D)
-	python3 tests/gate/cell_models.py --netlist $< $(addprefix --models ,$(GATE_MODELS)) \
-	  --empty 'TAPCELL*' --empty 'FILLER*' --empty 'DECAP*' -o $@ \
-	  $$(for library in $(LIBRARY_DIR)/asap7sc7p5t_*VT_SS_*; do echo --liberty $$library; done)
+	$(call cell_models,$<,$@)
 
 # scan shift through every chain
 $(CHECK_DIR)/scan/obj/scan_shift: $(CHECK_NETLIST) $(CHECK_CELLS) tests/scan/tb_scan_shift.sv
