@@ -545,9 +545,8 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 With its default draw, the sign-off's mutant check catches all but four mutants on commit
-f85effc. Three of them cannot change a port, and the fourth needs a run far longer than the bench.
-With each of the four in place, every port of all twelve runs matches the unchanged RTL on every
-``clk_core`` edge.
+f85effc. With each of the four in place, every port of all twelve runs matches the unchanged RTL on
+every ``clk_core`` edge. Three of them cannot change a port.
 
 .. list-table::
    :header-rows: 1
@@ -568,14 +567,6 @@ With each of the four in place, every port of all twelve runs matches the unchan
      - Equivalent. The counter steps 0, 3, 2 instead of 0, 1, 2 and then holds. Only
        ``windows_entered == 2`` is read, and 1 and 3 both step to 2 at the next ``in_first``, so
        ``out_first`` is unchanged.
-   * - 96
-     - ``grid_first_symbol[15]`` held at 0 (``fde_block_buffer.sv`` line 171)
-     - The bit first sets at block 2,341 of a grid (first symbol 32,774), whose window closes
-       525,200 pairs after the CEF start. That is 262,600 AFE cycles, or 597 us at the line rate,
-       against about 160 us for all twelve runs together. A trial case with a 69-bit frame
-       followed by an idle stretch of that length caught the mutant through ``BLOCK_COUNT``
-       (8 blocks, 16 with the mutant). It simulated 607 us in about 2 s on the RTL, against 1.3 s
-       for the twelve runs, and the netlist runs repeat it eight times.
    * - 99
      - ``enable_q`` reset to 1 (``fde_block_buffer.sv`` line 64)
      - Equivalent at the ports. ``enable_q`` feeds only ``busy``, which only holds the block
@@ -586,3 +577,19 @@ With each of the four in place, every port of all twelve runs matches the unchan
        window start, and a stale ``in_lost`` can only set ``broken``, which the next CEF start
        reloads before any window closes. The FFT takes ``chain_even`` and ``chain_odd`` only on
        chain-enabled edges, or in reset into the window tail that ``out_first`` never marks.
+
+The fourth, mutant 96, holds ``grid_first_symbol[15]`` at 0 (``fde_block_buffer.sv`` line 171). The
+bit first sets at block 2,341 of a grid (first symbol 32,774), whose window closes 525,200 pairs
+after the CEF start. That is 597 us at the line rate, against about 160 us for all twelve runs
+together, so the bench does not reach it. The block buffer unit test (``tests/unit/block_buffer/``)
+catches it with the case ``tests/cases/frame_buffer_long_grid.json``, a 69-bit frame whose grid
+then runs on to 527,000 pairs at a ``clk_afe`` period of 2.078 ns (602,982 core cycles). On the
+unchanged RTL the buffer starts the model's 8 windows and the case passes. With the mutant applied
+to a copy of ``rtl/`` that ``FDE_RTL`` points to, blocks 2,341 to 2,345 read first symbols 6 to 62
+and are kept, and the buffer starts 16 windows. The case fails at the first extra window, which
+carries frame 1, block 37 (2,341 modulo 256) and the keep flag::
+
+   window 8 tag (1, 37, 1) at cycle 600378, not in the model
+
+The case takes about 2 s, of which 0.5 s is simulation, and the whole block buffer test about 15 s
+with its build.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -10,13 +11,14 @@ sys.path.insert(0, str(ROOT / "model"))
 import frame
 
 BUILD = ROOT / "build" / "unit" / "frame" / "block_buffer"
+RTL = Path(os.environ.get("FDE_RTL", ROOT / "rtl"))
 RESET_CYCLES = 6
 TAIL_CYCLES = 600
 START_SLACK = 3
 
 
 def build():
-    sources = [ROOT / "rtl" / name for name in ("fde_pkg.sv", "fde_sram_sp.sv", "fde_clock_gate.sv", "fde_block_buffer.sv")]
+    sources = [RTL / name for name in ("fde_pkg.sv", "fde_sram_sp.sv", "fde_clock_gate.sv", "fde_block_buffer.sv")]
     sources += sorted((ROOT / "tb" / "models").glob("*.sv"))
     sources.append(Path(__file__).resolve().parent / "tb_block_buffer.sv")
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -78,6 +80,11 @@ def parse(log):
     return windows, symbols, cuts, peak
 
 
+def model_tag(window):
+    block = window.block & 255 if window.block >= 0 else 0
+    return window.frame, block, int(window.keep)
+
+
 def check_case(path):
     case = json.loads(path.read_text())
     cycles = frame.pair_cycles(case["pair_count"], case["afe_period_ps"],
@@ -97,8 +104,7 @@ def check_case(path):
         failures.append(f"{len(seen_windows)} windows, expected {len(windows)}")
     late = 0
     for number, (window, seen) in enumerate(zip(windows, seen_windows)):
-        block = window.block & 255 if window.block >= 0 else 0
-        tag = (window.frame, block, int(window.keep))
+        tag = model_tag(window)
         if seen["tag"] != tag:
             failures.append(f"window {number} tag {seen['tag']}, expected {tag}")
         contents = [pair_value(stream.pairs[position]) for position in range(window.end_pair - 256, window.end_pair)]
@@ -107,6 +113,12 @@ def check_case(path):
         late = max(late, seen["cycle"] - window.start_cycle)
         if not 0 <= seen["cycle"] - window.start_cycle <= START_SLACK:
             failures.append(f"window {number} starts at {seen['cycle']}, expected {window.start_cycle}")
+    if len(seen_windows) > len(windows):
+        seen = seen_windows[len(windows)]
+        failures.append(f"window {len(windows)} tag {seen['tag']} at cycle {seen['cycle']}, not in the model")
+    elif len(seen_windows) < len(windows):
+        window = windows[len(seen_windows)]
+        failures.append(f"window {len(seen_windows)} tag {model_tag(window)} at cycle {window.start_cycle}, not seen")
     if seen_symbols != symbols:
         failures.append(f"symbol events differ: {len(seen_symbols)} seen, {len(symbols)} expected")
         for seen, wanted in zip(seen_symbols, symbols):

@@ -1,6 +1,6 @@
 module tb_block_buffer;
 
-  localparam int MAX_CYCLES = 200000;
+  localparam int MAX_CYCLES = 1 << 20;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -48,6 +48,9 @@ module tb_block_buffer;
     $readmemh(path, stimulus);
     if (!$value$plusargs("cycles=%d", cycle_count)) begin
       $fatal(1, "no cycle count");
+    end
+    if (cycle_count > MAX_CYCLES) begin
+      $fatal(1, "stimulus of %0d cycles, at most %0d", cycle_count, MAX_CYCLES);
     end
     if (!$value$plusargs("frame_bits=%d", cfg_frame_bits)) begin
       cfg_frame_bits = 16'd100;
