@@ -6,6 +6,17 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FUNC_SDC = constraints/pirita_fde_func.sdc
 CROSSING_SDC = constraints/pirita_fde_crossings.sdc
 
+# content digests
+# Rules depend on $(call digest,name,files), or $(call digest,file), instead of on the sources, because a new
+# checkout dates every file anew. Each digest is taken as make reads this file, -n and -q included, and rewritten
+# only when the files or their list change. A new digest takes the date of its newest file, so that its first use
+# rebuilds what the dates alone would have. A missing file drops the digest, and make stops at the rule.
+DIGEST_DIR = $(BUILD)/digest
+digest = $(call refresh_digest,$(DIGEST_DIR)/$(1).sha256,$(or $(2),$(1)))
+refresh_digest = $(shell mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+  { [ -e $(1) ] || touch -r "$$(ls -t $(2) | head -1)" $(1).new; } && \
+  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); } || rm -f $(1).new $(1); echo $(1))
+
 include tools/flow.mk
 include tools/reset_sim.mk
 
@@ -147,49 +158,54 @@ $(VIEWS_DIR)/pirita_fde.v: $(VIEWS_SOURCE)/6_final.v
 	cp $< $@
 
 # abstract with the supply pins on the straps where the bumps land
-$(VIEWS_DIR)/pirita_fde.lef: $(VIEWS_WORK)/abstract.lef flow/views/finish_abstract.py $(SIGNOFF_CONFIG) $(PLATFORM_STAMP)
+$(VIEWS_DIR)/pirita_fde.lef: $(VIEWS_WORK)/abstract.lef \
+  $(call digest,abstract,flow/views/finish_abstract.py $(SIGNOFF_CONFIG)) $(PLATFORM_STAMP)
 	$(call view_timer,abstract finish) python3 flow/views/finish_abstract.py $< $@ --tech-lef $(TECH_LEF) \
 	  --sources $(SIGNOFF_CONFIG)
 
-$(VIEWS_REPORTS)/abstract_read.txt: $(VIEWS_DIR)/pirita_fde.lef flow/views/read_abstract.tcl
+$(VIEWS_REPORTS)/abstract_read.txt: $(VIEWS_DIR)/pirita_fde.lef $(call digest,flow/views/read_abstract.tcl)
 	TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$< openroad -no_init -threads 1 -exit flow/views/read_abstract.tcl > $@ 2>&1 \
 	  || (cat $@; rm -f $@; exit 1)
 	grep "^abstract" $@
 
 # liberty with its caveats
-$(VIEWS_DIR)/liberty/pirita_fde_%.lib: $(VIEWS_WORK)/pirita_fde_%.lib flow/views/finish_model.py
+$(VIEWS_DIR)/liberty/pirita_fde_%.lib: $(VIEWS_WORK)/pirita_fde_%.lib $(call digest,flow/views/finish_model.py)
 	mkdir -p $(@D)
 	python3 flow/views/finish_model.py $< $@ --corner $*
 
-$(VIEWS_REPORTS)/model_check_%.txt: $(VIEWS_DIR)/liberty/pirita_fde_%.lib $(VIEWS_REPORTS)/model_%.txt flow/check_timing_model.py
+$(VIEWS_REPORTS)/model_check_%.txt: $(VIEWS_DIR)/liberty/pirita_fde_%.lib $(VIEWS_REPORTS)/model_%.txt \
+  $(call digest,flow/check_timing_model.py)
 	$(call view_timer,model check $*) python3 flow/check_timing_model.py $(wordlist 1,2,$^) \
 	  --ports $(foreach port,$(VIEWS_ARC_PORTS),'$(port)') \
 	  --tolerance $(MODEL_TOLERANCE_PS) > $@.new; status=$$?; sed "s/^/$*  /" $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 # boundary constraints as the chip applies them, the model's copy without drivers
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+VIEW_CONSTRAINTS = $(foreach mode,$(VIEWS_MODES),pirita_fde_boundary_$(mode).sdc) pirita_fde_crossings.sdc
+$(foreach name,$(VIEW_CONSTRAINTS),$(eval $(VIEWS_DIR)/sdc/$(name): $(call digest,constraints/$(name))))
 
-$(VIEWS_WORK)/sdc/model_func.sdc: constraints/pirita_fde_boundary_func.sdc $(VIEWS_DIR)/sdc/pirita_fde_crossings.sdc \
+$(VIEWS_DIR)/sdc/%.sdc:
+	mkdir -p $(@D)
+	cp constraints/$*.sdc $@
+
+$(VIEWS_WORK)/sdc/model_func.sdc: $(VIEWS_DIR)/sdc/pirita_fde_boundary_func.sdc $(VIEWS_DIR)/sdc/pirita_fde_crossings.sdc \
   $(VIEWS_DIR)/sdc/pirita_fde_reference_pins.sdc
 	mkdir -p $(@D)
 	cp $(wordlist 2,3,$^) $(@D)/
 	grep -v "^set_driving_cell" $< > $@
 
 # derived seven-layer platform files
-$(VIEWS_DIR)/platform/derive_platform.py: flow/derive_platform.py
+$(VIEWS_DIR)/platform/derive_platform.py: $(call digest,flow/derive_platform.py)
 	mkdir -p $(@D)
-	cp $< $@
+	cp flow/derive_platform.py $@
 
 $(VIEWS_DIR)/platform/%: $(PLATFORM_STAMP)
 	mkdir -p $(@D)
 	cp $(PLATFORM_DIR)/$* $@
 
 # scan chains of the routed netlist
-$(VIEWS_DIR)/scan/chains.txt: $(VIEWS_DIR)/pirita_fde.v tests/gate/cell_models.py tests/scan/chain_map.py $(GATE_MODELS) \
-  $(PLATFORM_STAMP)
+$(VIEWS_DIR)/scan/chains.txt: $(VIEWS_DIR)/pirita_fde.v \
+  $(call digest,chains,tests/gate/cell_models.py tests/scan/chain_map.py $(GATE_MODELS)) $(PLATFORM_STAMP)
 	mkdir -p $(@D) $(VIEWS_WORK) $(VIEWS_REPORTS)
 	$(call view_timer,cell models) $(call cell_models,$<,$(VIEWS_WORK)/cells.sv)
 	$(call view_timer,chain trace) python3 tests/scan/chain_map.py $< $(VIEWS_WORK)/cells.sv --map $(@D)/chains.hex > $@.new \
@@ -198,7 +214,8 @@ $(VIEWS_DIR)/scan/chains.txt: $(VIEWS_DIR)/pirita_fde.v tests/gate/cell_models.p
 	tail -1 $@
 
 # nothing above M7 in the layout and the abstract
-$(VIEWS_REPORTS)/layer_check.txt: $(VIEWS_DIR)/pirita_fde.gds $(VIEWS_DIR)/pirita_fde.lef flow/check_layers.py $(PLATFORM_STAMP)
+$(VIEWS_REPORTS)/layer_check.txt: $(VIEWS_DIR)/pirita_fde.gds $(VIEWS_DIR)/pirita_fde.lef \
+  $(call digest,flow/check_layers.py) $(PLATFORM_STAMP)
 	mkdir -p $(@D)
 	$(call view_timer,layer check) python3 flow/check_layers.py $(PLATFORM_DIR) --gds $< --lef $(word 2,$^) > $@.new; \
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status

@@ -26,12 +26,12 @@ cell_models = python3 tests/gate/cell_models.py --netlist $(1) $(addprefix --mod
   --empty 'TAPCELL*' --empty 'FILLER*' --empty 'DECAP*' -o $(2) \
   $$(for library in $(LIBRARY_DIR)/asap7sc7p5t_*VT_SS_*; do echo --liberty $$library; done)
 
-$(CHECK_CELLS): $(CHECK_NETLIST) tests/gate/cell_models.py $(GATE_MODELS)
+$(CHECK_CELLS): $(CHECK_NETLIST) $(call digest,cell-models,tests/gate/cell_models.py $(GATE_MODELS))
 	mkdir -p $(@D)
 	$(call cell_models,$<,$@)
 
 # scan shift through every chain
-$(CHECK_DIR)/scan/obj/scan_shift: $(CHECK_NETLIST) $(CHECK_CELLS) tests/scan/tb_scan_shift.sv
+$(CHECK_DIR)/scan/obj/scan_shift: $(CHECK_NETLIST) $(CHECK_CELLS) $(call digest,tests/scan/tb_scan_shift.sv)
 	rm -rf $(CHECK_DIR)/scan/obj
 	mkdir -p $(CHECK_DIR)/scan
 	$(VERILATOR_GATE) --top-module tb_scan_shift --Mdir $(CHECK_DIR)/scan/obj -o scan_shift \
@@ -48,7 +48,8 @@ scan-shift: $(CHECK_DIR)/scan/obj/scan_shift
 	test $$traced -eq 0 && grep -q "^SCAN PASS" $(CHECK_DIR)/scan/shift.log
 
 # latency of the workload on the routed netlist
-$(CHECK_DIR)/latency/obj/bench: $(CHECK_NETLIST) $(CHECK_CELLS) tb/tb_pirita_fde.sv tb/tb_axi_master.sv
+$(CHECK_DIR)/latency/obj/bench: $(CHECK_NETLIST) $(CHECK_CELLS) \
+  $(call digest,bench,tb/tb_pirita_fde.sv tb/tb_axi_master.sv)
 	rm -rf $(CHECK_DIR)/latency/obj
 	mkdir -p $(CHECK_DIR)/latency
 	$(VERILATOR_GATE) --top-module tb_pirita_fde --Mdir $(CHECK_DIR)/latency/obj -o bench \
