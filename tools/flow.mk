@@ -14,13 +14,13 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pirita_fde/base
 MACRO_NAMES = fakeram7_256x32 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
 
 # derived seven-layer platform
-$(PLATFORM_STAMP): flow/derive_platform.py flow/check_layers.py flow/config.mk
+$(PLATFORM_STAMP): $(call digest,platform,flow/derive_platform.py flow/check_layers.py flow/config.mk)
 	python3 flow/derive_platform.py $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
 	python3 flow/check_layers.py $(PLATFORM_DIR) --config flow/config.mk
 	touch $@
 
 # synthesis
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(CROSSING_SDC) $(PLATFORM_STAMP)
+$(SYNTH_NETLIST): $(call digest,synthesis,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(CROSSING_SDC)) $(PLATFORM_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_MACROS="$(MACRO_NAMES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_TOP=pirita_fde SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_NETLIST=$@ \
@@ -30,7 +30,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(CROSSING_SDC) $(PLA
 
 # place and route
 # The flow starts from the synthesized netlist. Its own synthesis outputs are marked old (-o), and every later
-# result is removed when a new netlist arrives, because make would otherwise keep them.
+# result is removed when a new netlist arrives, because make would otherwise keep them. The stage scripts are
+# marked old as well, because the flow takes some of them as prerequisites by date, and the netlist stamp
+# follows their content instead.
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # The tree aims at 50 ps on register clock pins at the slow corner, so that the typical corner stays well under
 # the 60 ps of sign-off, and its skew is bounded so that port registers stay within 30 ps of their mean; laypnr's
@@ -41,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
   PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ORFS_DONT_USE)" CTS_ARGS="$(LAYPNR_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/post_detail_route.tcl \
-  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(addprefix -o $(PROJECT_ROOT)/,$(FLOW_STAGE_SCRIPTS))
 
 # Scripts that the flow's stages do not run are left out, so that a change to a report or to the ECO does not
 # start the layout again.
@@ -49,7 +51,8 @@ FLOW_REPORT_SCRIPTS = eco.tcl final_timing.tcl report_timing.tcl check_placement
   write_def.tcl write_netlist.tcl clock_slew.tcl
 FLOW_STAGE_SCRIPTS = $(filter-out $(addprefix flow/,$(FLOW_REPORT_SCRIPTS)),$(wildcard flow/*.tcl))
 
-$(FLOW_RESULTS)/netlist.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(CROSSING_SDC) flow/config.mk $(FLOW_STAGE_SCRIPTS) tools/flow.mk tools/post_detail_route.tcl
+$(FLOW_RESULTS)/netlist.stamp: $(SYNTH_NETLIST) $(call digest,layout,$(FUNC_SDC) $(CROSSING_SDC) flow/config.mk \
+  $(FLOW_STAGE_SCRIPTS) tools/flow.mk tools/post_detail_route.tcl)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[1-6]_*
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -115,7 +118,7 @@ gds: eco
 eco: flow-5_3_fillcell
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call digest,flow/eco.tcl)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	grep "^eco" $(FLOW_LOGS)/5_4_eco.log
 	$(ORFS) $(FLOW_RESULTS)/5_route.sdc
