@@ -12,7 +12,7 @@ CHECK_MODES = func:constraints/pirita_fde_func.sdc shift:constraints/pirita_fde_
 LATENCY_LIMIT = 1400
 LATENCY_SPREAD_LIMIT = 1
 
-.PHONY: final-checks scan-shift gate-latency layout-checks layer-check clock-slew
+.PHONY: final-checks scan-shift gate-latency layout-checks layer-check clock-slew ir-workload
 
 # gate-level models
 # Kit cells are modelled from the slow Liberty, the clock gate included; the SRAMs keep their behavioural models.
@@ -67,7 +67,7 @@ layer-check:
 	  $(addprefix --gds ,$(CHECK_GDS)) $(addprefix --lef ,$(wildcard $(FLOW_RESULTS)/*.lef))
 
 # all checks, each run to its end
-FINAL_CHECKS = layout-checks layer-check clock-slew scan-shift gate-latency
+FINAL_CHECKS = layout-checks layer-check clock-slew scan-shift gate-latency ir-workload
 
 final-checks:
 	@passed=0; failed=0; \

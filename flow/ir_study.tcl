@@ -17,26 +17,119 @@ set limit_pct 2.5
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-# standard-cell power
-# No workload activity exists for the placed netlist yet. The inputs toggle at 0.1 per clock_core cycle, the
-# power engine's own default, and the activity is propagated through the logic without vectors.
-set_power_activity -input -activity 0.1 -duty 0.5
-report_power > $report_dir/power.txt
-
-# sram power
-# Every SRAM is active at the figure that the specification gives it. The macro Liberty has its own small
-# internal power, so the difference is added to bring each macro to exactly that figure.
-set sram_total 0.0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set target [expr {[string match *_256x* $master] ? 2.0e-3 : 1.0e-3}]
-  set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$target - $liberty}]
-  set sram_total [expr {$sram_total + $target}]
+proc fail {message} {
+  puts "ir study: $message"
+  exit 1
 }
+
+proc specified_power {master} {
+  expr {[string match *_256x* $master] ? 2.0e-3 : 1.0e-3}
+}
+
+# load
+# The placed design is loaded at the specified SRAM figures with vectorless cell activity. The routed design
+# is loaded from the sign-off's power table, each SRAM at no less than its specified figure.
+set load [expr {[info exists ::env(STUDY_LOAD)] ? $::env(STUDY_LOAD) : "vectorless"}]
+if {$load ni {vectorless workload}} {
+  fail "unknown load $load"
+}
+
+set applied [dict create]
+set cell_total 0.0
+set sram_total 0.0
+if {$load eq "vectorless"} {
+  # No workload activity exists for the placed netlist yet. The inputs toggle at 0.1 per clock_core cycle, the
+  # power engine's own default, and the activity is propagated through the logic without vectors.
+  set_power_activity -input -activity 0.1 -duty 0.5
+  report_power > $report_dir/power.txt
+  set design [sta::design_power [sta::cmd_scene]]
+  set cell_total [expr {[lindex $design 3] - [lindex $design 19]}]
+  set load_text "vectorless, input activity 0.1"
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set target [specified_power [[$inst getMaster] getName]]
+      dict set applied [$inst getName] $target
+      set sram_total [expr {$sram_total + $target}]
+    }
+  }
+} else {
+  if {![info exists ::env(STUDY_POWER_TABLE)] || ![file readable $::env(STUDY_POWER_TABLE)]} {
+    fail "no power table"
+  }
+
+  # power table
+  set channel [open $::env(STUDY_POWER_TABLE)]
+  set header [gets $channel]
+  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    fail "unexpected header in $::env(STUDY_POWER_TABLE)"
+  }
+  set table [dict create]
+  set line_number 1
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      fail "line $line_number of the power table has [llength $fields] fields"
+    }
+    lassign $fields name cell internal switching leakage total
+    foreach value [list $internal $switching $leakage $total] {
+      if {![string is double -strict $value] || $value < 0} {
+        fail "line $line_number of the power table has the power $value"
+      }
+    }
+    if {[dict exists $table $name]} {
+      fail "$name is listed twice in the power table"
+    }
+    dict set table $name [list $cell $total]
+  }
+  close $channel
+
+  # Fillers, taps and decaps carry no power, so they may be missing from either side.
+  set unpowered {^(FILLER|TAPCELL|DECAP)}
+  set srams [open $report_dir/srams.tsv w]
+  puts $srams "instance\tcell\tworkload_w\tspecified_w\tapplied_w"
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $table $name]} {
+      lassign [dict get $table $name] cell power
+      if {$cell ne $master} {
+        fail "$name is $master in the database and $cell in the power table"
+      }
+      dict unset table $name
+    } elseif {[regexp $unpowered $master]} {
+      set power 0.0
+    } else {
+      fail "$name ($master) is missing from the power table"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      set specified [specified_power $master]
+      set target [expr {max($power, $specified)}]
+      puts $srams [join [list $name $master $power $specified $target] \t]
+      dict set applied [$inst getName] $target
+      set sram_total [expr {$sram_total + $target}]
+    } else {
+      set cell_total [expr {$cell_total + $power}]
+      dict set applied [$inst getName] $power
+    }
+  }
+  close $srams
+  dict for {name row} $table {
+    lassign $row cell power
+    if {$power > 0 || ![regexp $unpowered $cell]} {
+      fail "$name ($cell) of the power table is not in the database"
+    }
+  }
+  set load_text "workload"
+}
+
+# sram and table power
+# The set power replaces the one that the timer computes for the instance, so no difference is taken.
+dict for {name power} $applied {
+  set_pdnsim_inst_power -inst $name -power $power
+}
+set total [expr {$cell_total + $sram_total}]
 
 # bump landings
 # A 40 um checkerboard starts 20 um inside the die corner. Each 10 um landing feeds only its own rail's M7
@@ -68,8 +161,15 @@ foreach channel [dict values $files] {
 }
 
 # static drop per rail
+# The solver's own total is kept to confirm that it carries exactly the load above.
+set solved [dict create]
 foreach rail {VDD VSS} {
-  analyze_power_grid -net $rail -vsrc $report_dir/$rail.vsrc -voltage_file $report_dir/$rail.voltage.csv
+  tee -variable solver_report \
+    [list analyze_power_grid -net $rail -vsrc $report_dir/$rail.vsrc -voltage_file $report_dir/$rail.voltage.csv]
+  if {![regexp {Total power\s*:\s*(\S+) W} $solver_report -> watts]} {
+    fail "no total power in the $rail analysis"
+  }
+  dict set solved $rail $watts
 }
 
 # worst drop at a cell or macro pin, from the voltage files
@@ -88,6 +188,9 @@ foreach rail {VDD VSS} {
     }
   }
   close $channel
+  if {$where eq ""} {
+    fail "no $rail pin voltages"
+  }
   dict set worst $rail [list $drop $where]
 }
 
@@ -139,12 +242,11 @@ foreach layer_name {M6 M7} {
 }
 
 # summary
-set design [sta::design_power [sta::cmd_scene]]
-set cell_total [expr {[lindex $design 3] - [lindex $design 19]}]
 set summary [open $report_dir/summary.txt w]
 foreach channel [list stdout $summary] {
-  puts $channel [format "power: cells %.2f mW (vectorless, input activity 0.1), SRAMs %.1f mW" \
-    [expr {$cell_total * 1e3}] [expr {$sram_total * 1e3}]]
+  puts $channel [format "power: cells %.2f mW (%s), SRAMs %.2f mW, total %.2f mW, solved %.1f mW VDD and %.1f mW VSS" \
+    [expr {$cell_total * 1e3}] $load_text [expr {$sram_total * 1e3}] [expr {$total * 1e3}] \
+    [expr {[dict get $solved VDD] * 1e3}] [expr {[dict get $solved VSS] * 1e3}]]
   puts $channel [format "bumps: %d VDD, %d VSS" [dict get $bump_count VDD] [dict get $bump_count VSS]]
   foreach rail {VDD VSS} {
     lassign [dict get $worst $rail] drop where
@@ -157,6 +259,12 @@ foreach channel [list stdout $summary] {
 }
 close $summary
 
+# The solver prints three digits.
+foreach rail {VDD VSS} {
+  if {abs([dict get $solved $rail] - $total) > 0.01 * $total} {
+    fail "the $rail analysis carries [dict get $solved $rail] W in place of $total W"
+  }
+}
 if {[dict get $share M6] > 24.0 || [dict get $share M7] > 24.0} {
   exit 1
 }
