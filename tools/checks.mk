@@ -27,3 +27,14 @@ clock-slew: $(CHECK_DB)
 	  done; \
 	done; \
 	exit $$failed
+
+# static drop of the routed grid under the sign-off's workload power, every SRAM at no less than its specified
+# figure
+IR_WORKLOAD_TABLE ?= $(BUILD)/signoff/pirita_fde/power/instances.tsv
+
+ir-workload: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)/ir_workload
+	STUDY_LOAD=workload STUDY_DB=$< STUDY_POWER_TABLE=$(IR_WORKLOAD_TABLE) STUDY_SDC=$(FUNC_SDC) \
+	  STUDY_REPORTS=$(CHECK_DIR)/ir_workload PLATFORM_DIR=$(PLATFORM_DIR) TYPICAL_LIB_FILES="$(call corner_libs,TT)" \
+	  $(LAYPNR) -exit flow/ir_study.tcl > $(CHECK_DIR)/ir_workload/ir_study.log 2>&1; status=$$?; \
+	  grep "^power\|^bumps\|^ir\|^tracks" $(CHECK_DIR)/ir_workload/ir_study.log; exit $$status
