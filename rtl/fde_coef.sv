@@ -342,6 +342,7 @@ module fde_coef #(
       .WIDTH(64)
     ) u_bank (
       .clk         (bank_clk),
+      .test_enable (scan_en),
       .chip_enable (bank_enable),
       .write_enable(bank_write),
       .addr        (bank_addr),

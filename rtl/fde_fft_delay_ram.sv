@@ -37,9 +37,11 @@ module fde_fft_delay_ram
 
   fde_sram_rf #(
     .DEPTH(DEPTH),
-    .WIDTH(MACRO_WIDTH)
+    .WIDTH(MACRO_WIDTH),
+    .GATED(1'b0)
   ) u_ram (
     .clk         (clk),
+    .test_enable (1'b0),
     .read_enable (1'b1),
     .read_addr   (read_address),
     .read_data   (read_data),

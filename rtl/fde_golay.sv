@@ -368,6 +368,7 @@ module fde_golay
 
   fde_sram_rf #(.DEPTH(64), .WIDTH(64)) u_taps (
     .clk          (gated_clk),
+    .test_enable  (scan_en),
     .read_enable  (read_enable_q),
     .read_addr    (read_addr_q),
     .read_data    (macro_read_data),

@@ -289,6 +289,7 @@ module fde_reorder
   for (genvar i = 0; i < 4; i++) begin : g_macro
     fde_sram_sp #(.WIDTH(32)) u_sram (
       .clk         (unit_clk),
+      .test_enable (scan_en),
       .chip_enable (macro_enable[i]),
       .write_enable(macro_write[i]),
       .addr        (macro_address[i]),

@@ -1,9 +1,11 @@
 module fde_sram_rf #(
   parameter int DEPTH = 128,
   parameter int WIDTH = 64,
-  parameter int ADDR_WIDTH = $clog2(DEPTH)
+  parameter int ADDR_WIDTH = $clog2(DEPTH),
+  parameter bit GATED = 1'b1
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  read_enable,
   input  logic [ADDR_WIDTH-1:0] read_addr,
   output logic [WIDTH-1:0]      read_data,
@@ -14,11 +16,36 @@ module fde_sram_rf #(
 
   localparam logic [WIDTH-1:0] FULL_MASK = '1;
 
+  // port clocks on accesses only
+  // Each enable comes from a register, so a gate passes exactly the edges on which its port reads or writes.
+  // Delay lines that access both ports on every edge of their unit clock take that clock directly.
+  logic read_clk;
+  logic write_clk;
+
+  if (GATED) begin : g_gates
+    fde_clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (read_enable),
+      .test_enable(test_enable),
+      .gated_clk  (read_clk)
+    );
+
+    fde_clock_gate u_write_gate (
+      .clk        (clk),
+      .enable     (write_enable),
+      .test_enable(test_enable),
+      .gated_clk  (write_clk)
+    );
+  end else begin : g_direct
+    assign read_clk = clk;
+    assign write_clk = clk;
+  end
+
   generate
     if (DEPTH == 128 && WIDTH == 64) begin : g_128x64
       fakeregfile_128x64 u_macro (
-        .rclk      (clk),
-        .wclk      (clk),
+        .rclk      (read_clk),
+        .wclk      (write_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_addr),
         .rdata_out (read_data),
@@ -29,8 +56,8 @@ module fde_sram_rf #(
       );
     end else if (DEPTH == 64 && WIDTH == 64) begin : g_64x64
       fakeregfile_64x64 u_macro (
-        .rclk      (clk),
-        .wclk      (clk),
+        .rclk      (read_clk),
+        .wclk      (write_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_addr),
         .rdata_out (read_data),
@@ -41,8 +68,8 @@ module fde_sram_rf #(
       );
     end else begin : g_32x46
       fakeregfile_32x46 u_macro (
-        .rclk      (clk),
-        .wclk      (clk),
+        .rclk      (read_clk),
+        .wclk      (write_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_addr),
         .rdata_out (read_data),
