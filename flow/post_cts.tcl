@@ -45,20 +45,9 @@ proc distance {first second} {
   expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set sram_buffers [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root
-  set macro [$iterm getInst]
-  if {[dict exists $sram_buffers [$macro getName]]} {
-    $iterm connect [dict get $sram_buffers [$macro getName]]
-    continue
-  }
-
-  # the leaf buffer nearest to the pin, and the net at its input
-  set feed $root
+# the input net of the leaf buffer nearest to a pin, empty where the root has no tree below it
+proc leaf_feed {root iterm} {
+  set feed ""
   set best_distance ""
   foreach leaf [tree_leaves $root] {
     set driver [net_driver $leaf]
@@ -80,9 +69,31 @@ foreach entry $::sram_clock_pins {
       set best_distance $gap
     }
   }
+  return $feed
+}
+
+proc place_beside {inst iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1 : -1}]
+  $inst setLocation [expr {$x + $side * 2 * $dbu}] $y
+  $inst setPlacementStatus PLACED
+}
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set sram_buffers [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root
+  set macro [$iterm getInst]
+  if {[dict exists $sram_buffers [$macro getName]]} {
+    $iterm connect [dict get $sram_buffers [$macro getName]]
+    continue
+  }
 
   # a gate with no tree below it drives the macro straight
-  if {$best_distance eq ""} {
+  set feed [leaf_feed $root $iterm]
+  if {$feed eq ""} {
     $iterm connect $root
     dict set sram_buffers [$macro getName] $root
     puts "clock tree: [$iterm getName] on [$root getName]"
@@ -96,14 +107,26 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$iterm getAvgXY] ok x y
-  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
-  $buffer setPlacementStatus PLACED
+  place_beside $buffer $iterm
   dict set sram_buffers [$macro getName] $net
   puts [format "clock tree: %s on %s beside it, fed from %s" [$iterm getName] $name [$feed getName]]
 }
 puts "clock tree: [llength $::sram_clock_pins] sram clock pins joined"
+
+# sram port clock gates onto the register tree
+# A port's own gate takes the place of the buffer above, so the macro still sees a clock edge at the level of
+# its registers.
+foreach entry $::sram_gates {
+  lassign $entry gate iterm root
+  set feed [leaf_feed $root $iterm]
+  if {$feed eq ""} {
+    set feed $root
+  }
+  [$gate findITerm CLK] connect $feed
+  place_beside $gate $iterm
+  puts [format "clock tree: %s gated by %s beside it, fed from %s" [$iterm getName] [$gate getName] [$feed getName]]
+}
+puts "clock tree: [llength $::sram_gates] sram clock gates joined"
 
 # constraints on the built tree
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now.

@@ -5,8 +5,25 @@ set_wire_rc -clock -layer M5
 # sram clock pins off the tree
 # The tree builder puts macros on a tree of their own, which clocks them well ahead of their registers and costs
 # hold buffers on every macro input. Their clock pins are taken off here and joined to the leaves of their
-# registers' tree once it is built (post_cts.tcl).
+# registers' tree once it is built (post_cts.tcl). A port whose clock gate drives nothing but macro clock pins
+# keeps its gate, and the gate's clock input is taken off instead.
+proc sram_gate {net} {
+  set gate ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      if {[string match ICG* [$master getName]]} {
+        set gate [$iterm getInst]
+      }
+    } elseif {![$master isBlock]} {
+      return ""
+    }
+  }
+  return $gate
+}
+
 set ::sram_clock_pins {}
+set ::sram_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -19,8 +36,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$pin eq "" || ![sta::is_clock $pin]} {
       continue
     }
-    lappend ::sram_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set gate [sram_gate [$iterm getNet]]
+    if {$gate eq ""} {
+      lappend ::sram_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend ::sram_gates [list $gate $iterm [$clock_pin getNet]]
+    $clock_pin disconnect
   }
 }
-puts "clock tree: [llength $::sram_clock_pins] sram clock pins taken off"
+puts "clock tree: [llength $::sram_clock_pins] sram clock pins and [llength $::sram_gates] sram clock gates taken off"
