@@ -194,10 +194,23 @@ if {$scale < 1.0} {
 }
 
 # macro placement
+# Region edges keep to a 2.16 um grid (40 sites, 45 M5 tracks), so that a small change of the logic moves no
+# macro. West-facing macros then step down to 3 sites past an 8-site period (0.432 um, 9 M5 tracks), where the
+# M5 track falls 18 nm inside their 24 nm pins: with the FFT's 128-word delay lines one site further east, the
+# router left about 530 shorts and spacing faults along their pin edge.
+set edge_step 2.16
 set x $core_x0
 foreach region $regions width $widths {
   lassign $region name orient
-  set width [expr {$width * $scale}]
+  set steps [expr {round(($x + $width * $scale - $core_x0) / $edge_step)}]
+  set end [expr {min($core_x1, $core_x0 + $steps * $edge_step)}]
+  if {$end - $x < $width - 1e-6} {
+    set end [expr {min($core_x1, $core_x0 + ($steps + 1) * $edge_step)}]
+  }
+  if {$region eq [lindex $regions end]} {
+    set end $core_x1
+  }
+  set width [expr {$end - $x}]
   puts [format "region %-7s x %6.1f to %6.1f um" $name $x [expr {$x + $width}]]
   if {[dict exists $macro_rows $name]} {
     foreach row [dict get $macro_rows $name] side {north south} {
@@ -214,6 +227,8 @@ foreach region $regions width $widths {
         set macro_h [macro_height $inst]
         if {$orient eq "R0"} {
           set left [snap [expr {$position + $channel}] $site_width]
+          set period_sites [expr {round(($left - $core_x0) / $site_width)}]
+          set left [expr {$core_x0 + (($period_sites - 3) / 8 * 8 + 3) * $site_width}]
         } else {
           set left [snap [expr {$position + $halo}] $site_width]
         }
