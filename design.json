@@ -35,6 +35,7 @@
     "rtl/fde_ifft_lane.sv",
     "rtl/fde_ifft_stage.sv",
     "rtl/fde_ifft_twiddle.sv",
+    "rtl/fde_keep_window.sv",
     "rtl/fde_reorder.sv",
     "rtl/fde_reset_sync.sv",
     "rtl/fde_sram_rf.sv",

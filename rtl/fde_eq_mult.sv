@@ -10,6 +10,7 @@ module fde_eq_mult (
   output logic [2*fde_pkg::FFT_WIDTH-1:0]    out0,
   output logic [2*fde_pkg::FFT_WIDTH-1:0]    out1,
   output logic                               out_first,
+  output logic                               out_keep,
 
   // weight banks
   input  logic                               weights_ready,
@@ -72,20 +73,24 @@ module fde_eq_mult (
     end
   end
 
-  // first-word marker
+  // first-word marker and its keep flag
   localparam int LATENCY = fde_pkg::EQ_LATENCY;
 
   logic [LATENCY-1:0] first;
+  logic [LATENCY-1:0] kept;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       first <= '0;
+      kept <= '0;
     end else begin
       first <= {first[LATENCY-2:0], in_first};
+      kept <= {kept[LATENCY-2:0], in_first & in_keep};
     end
   end
 
   assign out_first = first[LATENCY-1];
+  assign out_keep = kept[LATENCY-1];
 
   // two lanes: bin k and bin k + 256
   logic [2*WIDTH-1:0] lane_in [2];

@@ -6,6 +6,7 @@ module fde_fft
   input  logic                   scan_en,
   input  logic                   enable,
   input  logic                   in_first,
+  input  logic                   in_keep,
   input  logic [11:0]            in0,
   input  logic [11:0]            in1,
   output logic                   out_first,
@@ -119,6 +120,23 @@ module fde_fft
     end
   end
 
+  // delay-line clocks only while a kept window needs them
+  // A window needs the delay of stage s from its first write, the edge after its first word reaches the stage,
+  // until its last difference has been read, D + 253 edges later. Each bound has two edges to spare.
+  logic [2:0] line_active;
+
+  for (genvar s = 1; s <= 3; s++) begin : g_line_active
+    fde_keep_window #(
+      .START(input_depth(s)),
+      .LIMIT(input_depth(s) + (256 >> s) + 258)
+    ) u_keep (
+      .clk       (gated_clk),
+      .rst       (rst),
+      .kept_first(in_first & in_keep),
+      .active    (line_active[s-1])
+    );
+  end
+
   // lanes
   logic [2*W-1:0] even_input;
   logic [2*W-1:0] odd_input;
@@ -129,8 +147,10 @@ module fde_fft
   assign odd_input = {W'(signed'(odd_chip[11:6])), W'(signed'(odd_chip[5:0]))};
 
   fde_fft_lane u_lane_even (
-    .clk      (gated_clk),
-    .rst      (rst),
+    .clk        (gated_clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .line_active(line_active),
     .butterfly(butterfly),
     .rotate   (rotate),
     .twiddle  (lane_twiddle),
@@ -139,8 +159,10 @@ module fde_fft
   );
 
   fde_fft_lane u_lane_odd (
-    .clk      (gated_clk),
-    .rst      (rst),
+    .clk        (gated_clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .line_active(line_active),
     .butterfly(butterfly),
     .rotate   (rotate),
     .twiddle  (lane_twiddle),

@@ -5,6 +5,8 @@ module fde_fft_delay_ram
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_enable,
+  input  logic                   active,
   input  logic [2*FFT_WIDTH-1:0] feedback,
   output logic [2*FFT_WIDTH-1:0] delayed
 );
@@ -37,15 +39,14 @@ module fde_fft_delay_ram
 
   fde_sram_rf #(
     .DEPTH(DEPTH),
-    .WIDTH(MACRO_WIDTH),
-    .GATED(1'b0)
+    .WIDTH(MACRO_WIDTH)
   ) u_ram (
     .clk         (clk),
-    .test_enable (1'b0),
-    .read_enable (1'b1),
+    .test_enable (test_enable),
+    .read_enable (active),
     .read_addr   (read_address),
     .read_data   (read_data),
-    .write_enable(1'b1),
+    .write_enable(active),
     .write_addr  (write_address),
     .write_data  (MACRO_WIDTH'(write_data))
   );

@@ -3,6 +3,8 @@ module fde_fft_lane
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic [2:0]             line_active,
   input  logic [7:0]             butterfly,
   input  logic [3:0]             rotate,
   input  logic [2*FFT_WIDTH-1:0] twiddle [3],
@@ -55,10 +57,12 @@ module fde_fft_lane
       fde_fft_delay_ram #(
         .DEPTH(DELAY)
       ) u_delay (
-        .clk     (clk),
-        .rst     (rst),
-        .feedback(feedback),
-        .delayed (delayed)
+        .clk        (clk),
+        .rst        (rst),
+        .test_enable(scan_en),
+        .active     (line_active[s-1]),
+        .feedback   (feedback),
+        .delayed    (delayed)
       );
     end else begin : g_flops
       logic [2*W-1:0] line [DELAY];

@@ -4,6 +4,7 @@ module fde_ifft (
   input  logic                                scan_en,
   input  logic                                enable,
   input  logic                                in_first,
+  input  logic                                in_keep,
   input  logic [2*fde_pkg::FFT_WIDTH-1:0]     in0,
   input  logic [2*fde_pkg::FFT_WIDTH-1:0]     in1,
   output logic [2*fde_pkg::FFT_WIDTH-1:0]     out0,
@@ -215,12 +216,32 @@ module fde_ifft (
     .data_out(lane0_in)
   );
 
+  // delay-line clocks only while a kept window needs them
+  // A window needs the delay of lane stage s from its first write, the edge after its first word reaches the
+  // stage's input register, until its last difference has been read, D + 253 edges later. Each bound has two
+  // edges to spare.
+  logic [2:0] line_active;
+
+  for (genvar s = 6; s <= 8; s++) begin : g_line_active
+    fde_keep_window #(
+      .START(stage_input(s)),
+      .LIMIT(stage_input(s) + (1 << (s - 1)) + 258)
+    ) u_keep (
+      .clk       (gated_clk),
+      .rst       (rst),
+      .kept_first(in_first & in_keep),
+      .active    (line_active[s-6])
+    );
+  end
+
   // lanes
   fde_ifft_lane #(
     .WIDTH(WIDTH)
   ) u_lane0 (
-    .clk       (gated_clk),
-    .rst       (rst),
+    .clk        (gated_clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .line_active(line_active),
     .phase     (phase_q),
     .rotate    (rotate_q),
     .twiddle_re(twiddle_re),
@@ -232,8 +253,10 @@ module fde_ifft (
   fde_ifft_lane #(
     .WIDTH(WIDTH)
   ) u_lane1 (
-    .clk       (gated_clk),
-    .rst       (rst),
+    .clk        (gated_clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .line_active(line_active),
     .phase     (phase_q),
     .rotate    (rotate_q),
     .twiddle_re(twiddle_re),

@@ -6,6 +6,8 @@ module fde_ifft_delay_ram #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
+  input  logic             active,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
 );
@@ -34,15 +36,14 @@ module fde_ifft_delay_ram #(
 
   fde_sram_rf #(
     .DEPTH(DEPTH),
-    .WIDTH(MACRO_WIDTH),
-    .GATED(1'b0)
+    .WIDTH(MACRO_WIDTH)
   ) u_macro (
     .clk         (clk),
-    .test_enable (1'b0),
-    .read_enable (1'b1),
+    .test_enable (test_enable),
+    .read_enable (active),
     .read_addr   (read_address_q),
     .read_data   (read_data),
-    .write_enable(1'b1),
+    .write_enable(active),
     .write_addr  (write_address_q),
     .write_data  (MACRO_WIDTH'(write_data_q))
   );

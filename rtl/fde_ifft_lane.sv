@@ -3,6 +3,8 @@ module fde_ifft_lane #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
+  input  logic [2:0]          line_active,
   input  logic [7:0]          phase,
   input  logic [3:0]          rotate,
   input  logic [2:0][WIDTH:0] twiddle_re,
@@ -52,10 +54,12 @@ module fde_ifft_lane #(
         .WIDTH      (SAMPLE_WIDTH),
         .MACRO_WIDTH(s == 5 ? 46 : 64)
       ) u_delay (
-        .clk     (clk),
-        .rst     (rst),
-        .data_in (feedback[s]),
-        .data_out(delayed[s])
+        .clk        (clk),
+        .rst        (rst),
+        .test_enable(scan_en),
+        .active     (line_active[s-5]),
+        .data_in    (feedback[s]),
+        .data_out   (delayed[s])
       );
     end
 

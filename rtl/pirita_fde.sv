@@ -90,6 +90,7 @@ module pirita_fde (
   logic [2*W-1:0]       spectrum0;
   logic [2*W-1:0]       spectrum1;
   logic                 equalized_first;
+  logic                 equalized_keep;
   logic [2*W-1:0]       equalized0;
   logic [2*W-1:0]       equalized1;
   logic                 ifft_first;
@@ -229,6 +230,7 @@ module pirita_fde (
     .scan_en  (scan_en),
     .enable   (chain_enable),
     .in_first (chain_first),
+    .in_keep  (window_tag.keep),
     .in0      (chain_even),
     .in1      (chain_odd),
     .out_first(fft_first),
@@ -248,6 +250,7 @@ module pirita_fde (
     .out0          (equalized0),
     .out1          (equalized1),
     .out_first     (equalized_first),
+    .out_keep      (equalized_keep),
     .weights_ready (weights_ready),
     .weights_bank  (weights_bank),
     .coef_read_bank(coef_read_bank),
@@ -261,6 +264,7 @@ module pirita_fde (
     .scan_en  (scan_en),
     .enable   (chain_enable),
     .in_first (equalized_first),
+    .in_keep  (equalized_keep),
     .in0      (equalized0),
     .in1      (equalized1),
     .out0     (ifft_out0),
