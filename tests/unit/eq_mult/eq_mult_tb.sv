@@ -32,6 +32,7 @@ module eq_mult_tb;
   logic [2*WIDTH-1:0] out0;
   logic [2*WIDTH-1:0] out1;
   logic               out_first;
+  logic               out_keep;
   logic               weights_ready;
   logic               weights_bank;
   logic               read_bank;
@@ -74,6 +75,7 @@ module eq_mult_tb;
     .out0          (out0),
     .out1          (out1),
     .out_first     (out_first),
+    .out_keep      (out_keep),
     .weights_ready (weights_ready),
     .weights_bank  (weights_bank),
     .coef_read_bank(read_bank),
@@ -127,6 +129,17 @@ module eq_mult_tb;
         end
         output_window++;
         output_index = 0;
+      end
+
+      // keep flag of the window that starts here
+      if (out_first) begin
+        checks++;
+      end
+      if (out_keep !== (out_first && output_window < windows && keep[output_window] != 0)) begin
+        failures++;
+        if (failures < 20) begin
+          $display("FAIL out_keep %b with out_first %b in window %0d", out_keep, out_first, output_window);
+        end
       end
       if (output_window >= 0 && output_window < windows && output_index < 256) begin
         checks++;

@@ -1,4 +1,5 @@
 import json
+import os
 import pathlib
 import re
 import subprocess
@@ -12,10 +13,11 @@ sys.path.insert(0, str(ROOT / "model"))
 import coef  # noqa: E402
 
 BUILD = ROOT / "build" / "unit" / "eq_mult"
+RTL = pathlib.Path(os.environ.get("FDE_RTL", ROOT / "rtl"))
 
 
 def package_value(name):
-    package = (ROOT / "rtl" / "fde_pkg.sv").read_text()
+    package = (RTL / "fde_pkg.sv").read_text()
     return int(re.search(rf"parameter int {name} = (\d+);", package).group(1))
 
 
@@ -81,9 +83,9 @@ def main():
                   for k in order]
     (BUILD / "stimulus.txt").write_text("\n".join(lines) + "\n")
 
-    sources = [ROOT / "rtl" / "fde_pkg.sv"]
-    sources += sorted((ROOT / "rtl").glob("fde_coef*.sv"))
-    sources += [ROOT / "rtl" / name for name in
+    sources = [RTL / "fde_pkg.sv"]
+    sources += sorted(RTL.glob("fde_coef*.sv"))
+    sources += [RTL / name for name in
                 ("fde_eq_mult.sv", "fde_cmult.sv", "fde_clock_gate.sv", "fde_sram_sp.sv")]
     sources += sorted((ROOT / "tb" / "models").glob("*.sv"))
     sources += [ROOT / "tests" / "unit" / "eq_mult" / "eq_mult_tb.sv"]

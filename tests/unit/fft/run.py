@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -15,6 +16,7 @@ from fft import FFT_WIDTH, check_against_numpy, error_bound, fft512_stream  # no
 
 BUILD = ROOT / "build" / "unit" / "fft"
 CASES = ROOT / "tests" / "cases"
+RTL = Path(os.environ.get("FDE_RTL", ROOT / "rtl"))
 RTL_FILES = [
     "fde_clock_gate.sv",
     "fde_cmult.sv",
@@ -22,6 +24,7 @@ RTL_FILES = [
     "fde_fft_butterfly.sv",
     "fde_fft_delay_ram.sv",
     "fde_fft_twiddle.sv",
+    "fde_keep_window.sv",
     "fde_fft_lane.sv",
     "fde_fft.sv",
 ]
@@ -36,18 +39,18 @@ def build(width):
         return BINARIES[width]
     directory = BUILD / f"w{width}"
     directory.mkdir(parents=True, exist_ok=True)
-    package = ROOT / "rtl" / "fde_pkg.sv"
+    package = RTL / "fde_pkg.sv"
     if width != FFT_WIDTH:
         text = re.sub(r"parameter int FFT_WIDTH = \d+;", f"parameter int FFT_WIDTH = {width};",
                       package.read_text())
         package = directory / "fde_pkg.sv"
         package.write_text(text)
-    sources = [str(package)] + [str(ROOT / "rtl" / name) for name in RTL_FILES]
+    sources = [str(package)] + [str(RTL / name) for name in RTL_FILES]
     sources += sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.sv"))
     sources.append(str(Path(__file__).parent / "tb_fde_fft.sv"))
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-assign", "unique", "--x-initial", "unique",
-               "-j", "0", "--top-module", "tb_fde_fft", "-Mdir", str(directory / "obj")]
+               "-j", "4", "--top-module", "tb_fde_fft", "-Mdir", str(directory / "obj")]
     result = subprocess.run(command + sources, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout + result.stderr)
@@ -88,18 +91,20 @@ def enable_pattern(case, generator, length):
     return pattern
 
 
-def stimulus_lines(case, generator, words, reset):
-    """{rst, enable, in_first, in0, in1} per cycle, with random inputs in the holes"""
+def stimulus_lines(case, generator, keep_generator, words, reset):
+    """{in_keep, rst, enable, in_first, in0, in1} per cycle, with random inputs in the holes"""
     lines = []
     stream = iter(words)
     for high in enable_pattern(case, generator, len(words)):
         if high and not reset:
-            first, even, odd = next(stream)
+            first, keep, even, odd = next(stream)
         else:
             first = bool(generator.integers(0, 2))
+            keep = bool(keep_generator.integers(0, 2))
             even = int(generator.integers(0, 4096))
             odd = int(generator.integers(0, 4096))
-        word = (int(reset) << 26) | (int(high) << 25) | (int(first) << 24) | (even << 12) | odd
+        word = ((int(keep) << 27) | (int(reset) << 26) | (int(high) << 25) | (int(first) << 24)
+                | (even << 12) | odd)
         lines.append(f"{word:07x}")
     return lines
 
@@ -116,34 +121,42 @@ def run_case(path, width):
     windows = case["windows"]
     lead_in = case.get("lead_in", 0)
 
+    # keep flags come from a stream of their own, so that the data do not depend on them
+    keep_generator = np.random.default_rng([case["seed"], 1])
+    probability = case.get("keep_probability", 1.0)
+    keeps = [bool(keep_generator.random() < probability) for _ in range(windows)]
+    keeps += [case.get("keep_drain", True)] * 2
+
     # two more windows drain the last checked one
     words = []
     expected = []
     for window in range(windows + 2):
         chips = window_chips(generator, case.get("signal", "random"))
         for m in range(256):
-            words.append((m == 0, pack_chip(chips[2 * m]), pack_chip(chips[2 * m + 1])))
+            keep = keeps[window] if m == 0 else bool(keep_generator.integers(0, 2))
+            words.append((m == 0, keep, pack_chip(chips[2 * m]), pack_chip(chips[2 * m + 1])))
         if window < windows:
-            expected.extend(fft512_stream(chips, width))
-    junk = [(False, int(generator.integers(0, 4096)), int(generator.integers(0, 4096)))
-            for _ in range(lead_in)]
+            expected.extend((keeps[window], pair) for pair in fft512_stream(chips, width))
+    junk = [(False, bool(keep_generator.integers(0, 2)), int(generator.integers(0, 4096)),
+             int(generator.integers(0, 4096))) for _ in range(lead_in)]
     words = junk + words
 
     # windows cut by a reset in mid-stream, then the checked windows
-    cut = [(m % 256 == 0, int(generator.integers(0, 4096)), int(generator.integers(0, 4096)))
-           for m in range(case.get("reset_after", 0))]
-    lines = stimulus_lines(case, generator, cut, reset=False)
+    cut = [(m % 256 == 0, bool(keep_generator.random() < probability), int(generator.integers(0, 4096)),
+            int(generator.integers(0, 4096))) for m in range(case.get("reset_after", 0))]
+    lines = stimulus_lines(case, generator, keep_generator, cut, reset=False)
     if cut:
-        lines += stimulus_lines(case, generator, [None] * 3, reset=True)
-    lines += stimulus_lines(case, generator, words, reset=False)
+        lines += stimulus_lines(case, generator, keep_generator, [None] * 3, reset=True)
+    lines += stimulus_lines(case, generator, keep_generator, words, reset=False)
 
+    # check bit above each expected pair
     mask = (1 << width) - 1
     expected_lines = []
-    for low, high in expected:
-        value = 0
+    for check, (low, high) in expected:
+        value = int(check)
         for component in (*low, *high):
             value = (value << width) | (component & mask)
-        expected_lines.append(f"{value:0{width}x}")
+        expected_lines.append(f"{value:0{width + 1}x}")
 
     directory = BUILD / path.stem
     directory.mkdir(parents=True, exist_ok=True)
@@ -162,9 +175,19 @@ def run_case(path, width):
         return 0, 1
     passed, failed = (int(value) for value in summary[-1])
     for line in result.stdout.splitlines():
-        if not line.startswith("- ") and not re.match(r"\d+ passed", line):
+        if not line.startswith("- ") and not re.match(r"(\d+ passed|compared )", line):
             print(f"  {line}")
-    print(f"{path.stem} (width {width}): {passed} passed, {failed} failed")
+
+    # every kept window is compared in full
+    kept = sum(keeps[:windows])
+    compared = re.search(r"^compared (\d+) pairs in (\d+) windows$", result.stdout, re.MULTILINE)
+    pairs, compared_windows = (int(value) for value in compared.groups()) if compared else (0, 0)
+    if pairs != 256 * kept or compared_windows != kept:
+        print(f"  {pairs} pairs in {compared_windows} windows compared, expected {256 * kept} in {kept}")
+        failed += 1
+    pattern = "".join(str(int(keep)) for keep in keeps)
+    print(f"{path.stem} (width {width}): {kept} of {windows} windows kept, {compared_windows} compared"
+          f" (keep {pattern[:windows]}, drain {pattern[windows:]}), {passed} passed, {failed} failed")
     return passed, failed
 
 

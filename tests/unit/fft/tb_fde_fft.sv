@@ -11,6 +11,7 @@ module tb_fde_fft;
   logic           scan_en;
   logic           enable;
   logic           in_first;
+  logic           in_keep;
   logic [11:0]    in0;
   logic [11:0]    in1;
   logic           out_first;
@@ -24,9 +25,9 @@ module tb_fde_fft;
     forever #5 clk = ~clk;
   end
 
-  // {rst, enable, in_first, in0, in1} per cycle and {out0, out1} per output pair
-  logic [26:0]    stimulus [MAX_CYCLES];
-  logic [4*W-1:0] expected [MAX_PAIRS];
+  // {in_keep, rst, enable, in_first, in0, in1} per cycle and {check, out0, out1} per output pair
+  logic [27:0]    stimulus [MAX_CYCLES];
+  logic [4*W:0]   expected [MAX_PAIRS];
   logic           first_seen [MAX_CYCLES];
 
   int cycles;
@@ -36,6 +37,8 @@ module tb_fde_fft;
   int marker_errors;
   int enabled_count;
   int pair_index;
+  int compared_pairs;
+  int compared_windows;
   int resets;
   int resets_seen;
   string directory;
@@ -53,14 +56,19 @@ module tb_fde_fft;
     if (out_first === 1'b1 && pair_index < 0 && resets_seen >= resets) begin
       pair_index = 0;
     end
-    if (pair_index >= 0 && pair_index < pairs) begin
+    // pairs of dropped windows carry no check bit
+    if (pair_index >= 0 && pair_index < pairs && expected[pair_index][4*W]) begin
+      compared_pairs++;
+      if (pair_index % 256 == 0) begin
+        compared_windows++;
+      end
       if (out0 === expected[pair_index][4*W-1:2*W]) begin
         passed++;
       end else begin
         failed++;
         if (failed <= 10) begin
-          $display("pair %0d out0 %h, expected %h", pair_index, out0,
-                   expected[pair_index][4*W-1:2*W]);
+          $display("pair %0d (window %0d) out0 %h, expected %h", pair_index, pair_index / 256,
+                   out0, expected[pair_index][4*W-1:2*W]);
         end
       end
       if (out1 === expected[pair_index][2*W-1:0]) begin
@@ -68,8 +76,8 @@ module tb_fde_fft;
       end else begin
         failed++;
         if (failed <= 10) begin
-          $display("pair %0d out1 %h, expected %h", pair_index, out1,
-                   expected[pair_index][2*W-1:0]);
+          $display("pair %0d (window %0d) out1 %h, expected %h", pair_index, pair_index / 256,
+                   out1, expected[pair_index][2*W-1:0]);
         end
       end
     end
@@ -94,11 +102,14 @@ module tb_fde_fft;
     marker_errors = 0;
     enabled_count = 0;
     pair_index = -1;
+    compared_pairs = 0;
+    compared_windows = 0;
     resets_seen = 0;
     scan_en = 1'b0;
     rst = 1'b1;
     enable = 1'b0;
     in_first = 1'b0;
+    in_keep = 1'b0;
     in0 = '0;
     in1 = '0;
     repeat (4) @(posedge clk);
@@ -106,7 +117,7 @@ module tb_fde_fft;
     rst = 1'b0;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      {rst, enable, in_first, in0, in1} = stimulus[cycle];
+      {in_keep, rst, enable, in_first, in0, in1} = stimulus[cycle];
       @(negedge clk);
 
       // a reset restarts the count, and only windows sent after the last one are checked
@@ -130,6 +141,7 @@ module tb_fde_fft;
     if (marker_errors > 0) begin
       failed++;
     end
+    $display("compared %0d pairs in %0d windows", compared_pairs, compared_windows);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

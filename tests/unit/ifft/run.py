@@ -2,6 +2,7 @@
 import argparse
 import json
 import math
+import os
 import random
 import re
 import subprocess
@@ -16,10 +17,11 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import ifft  # noqa: E402
 
-CASE = ROOT / "tests" / "cases" / "ifft_windows.json"
+CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "unit" / "ifft"
 BENCH = Path(__file__).resolve().parent / "tb_fde_ifft.sv"
-RTL = ["fde_cmult.sv", "fde_sram_rf.sv", "fde_clock_gate.sv"]
+RTL = Path(os.environ.get("FDE_RTL", ROOT / "rtl"))
+RTL_FILES = ["fde_cmult.sv", "fde_sram_rf.sv", "fde_clock_gate.sv", "fde_keep_window.sv"]
 
 
 def window_bins(kind, width, rng, case):
@@ -56,16 +58,26 @@ def pack(sample, width):
     return ((re_part & mask) << width) | (im_part & mask)
 
 
+# keep flags come from a stream of their own, so that the data do not depend on them
+def keep_flags(case):
+    rng = random.Random(f"keep {case['seed']}")
+    probability = case.get("keep_probability", 1.0)
+    flags = [rng.random() < probability for _ in case["windows"]]
+    return flags + [case.get("keep_drain", True)] * 2, rng
+
+
 def write_case(case, width, directory):
     rng = random.Random(case["seed"])
+    keeps, keep_rng = keep_flags(case)
     top = (1 << (width - 1)) - 1
-    digits = (4 * width + 1 + 3) // 4
+    digits = (4 * width + 2 + 3) // 4
     stimulus = []
     expected = []
     starts = []
     for _ in range(case["preroll_steps"]):
         garbage = (rng.getrandbits(2 * width), rng.getrandbits(2 * width))
-        stimulus.append((garbage[1] << (2 * width)) | garbage[0])
+        keep = keep_rng.getrandbits(1)
+        stimulus.append((keep << (4 * width + 1)) | (garbage[1] << (2 * width)) | garbage[0])
     # two windows more than are checked push the last checked window out
     kinds = case["windows"] + ["half", "half"]
     for number, kind in enumerate(kinds):
@@ -74,7 +86,9 @@ def write_case(case, width, directory):
         for position in range(256):
             k = ifft.bit_reverse(position, 8)
             first = 1 if position == 0 else 0
-            word = (first << (4 * width)) | (pack(bins[k + 256], width) << (2 * width)) | pack(bins[k], width)
+            keep = int(keeps[number]) if first else keep_rng.getrandbits(1)
+            word = ((keep << (4 * width + 1)) | (first << (4 * width))
+                    | (pack(bins[k + 256], width) << (2 * width)) | pack(bins[k], width))
             stimulus.append(word)
         if number < len(case["windows"]):
             samples, counts = ifft.transform(bins, width)
@@ -84,8 +98,10 @@ def write_case(case, width, directory):
                 stages = ", ".join(f"{label}: {count}" for label, count in counts.items() if count)
                 print(f"width {width} window {number} {kind}: input rms {rms:.0f}, {rails} at the rails, "
                       f"saturations {{{stages}}}")
+            check = int(keeps[number]) << (4 * width)
             for m in range(256):
-                expected.append((pack(samples[2 * m + 1], width) << (2 * width)) | pack(samples[2 * m], width))
+                expected.append(check | (pack(samples[2 * m + 1], width) << (2 * width))
+                                | pack(samples[2 * m], width))
 
     enable = []
     enabled = 0
@@ -107,7 +123,7 @@ def write_case(case, width, directory):
 
 
 def package_copy(width, directory):
-    source = ROOT / "rtl" / "fde_pkg.sv"
+    source = RTL / "fde_pkg.sv"
     if width == ifft.package_width():
         return source
     text = re.sub(r"(FFT_WIDTH\s*=\s*)\d+", rf"\g<1>{width}", source.read_text())
@@ -116,45 +132,70 @@ def package_copy(width, directory):
     return target
 
 
-def run_width(case, width):
+def build(width):
     directory = BUILD / f"width{width}"
     directory.mkdir(parents=True, exist_ok=True)
-    write_case(case, width, directory)
     sources = [package_copy(width, directory)]
-    sources += sorted((ROOT / "rtl").glob("fde_ifft*.sv"))
-    sources += [ROOT / "rtl" / name for name in RTL]
+    sources += sorted(RTL.glob("fde_ifft*.sv"))
+    sources += [RTL / name for name in RTL_FILES]
     sources += sorted((ROOT / "tb" / "models").glob("*.sv"))
     sources += [BENCH]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_fde_ifft", "-Mdir", str(directory / "obj"), "-j", "4",
                "-o", "tb_fde_ifft"] + [str(path) for path in sources]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    result = subprocess.run([str(directory / "obj" / "tb_fde_ifft"), f"+dir={directory}"],
-                            capture_output=True, text=True)
-    print(result.stdout, end="")
+    return directory / "obj" / "tb_fde_ifft"
+
+
+def run_case(path, case, width, binary):
+    directory = BUILD / f"width{width}" / path.stem
+    directory.mkdir(parents=True, exist_ok=True)
+    write_case(case, width, directory)
+    result = subprocess.run([str(binary), f"+dir={directory}"], capture_output=True, text=True)
+    print("".join(line + "\n" for line in result.stdout.splitlines()
+                  if not line.startswith(("RESULT", "COMPARED", "- "))), end="")
     match = re.search(r"RESULT (\d+) (\d+)", result.stdout)
     if result.returncode != 0 or match is None:
         return 0, 1
-    return int(match.group(1)), int(match.group(2))
+    passed, failed = int(match.group(1)), int(match.group(2))
+
+    # every kept window is compared in full
+    keeps = keep_flags(case)[0]
+    windows = len(case["windows"])
+    kept = sum(keeps[:windows])
+    compared = re.search(r"COMPARED (\d+) (\d+)", result.stdout)
+    outputs, compared_windows = (int(value) for value in compared.groups()) if compared else (0, 0)
+    if outputs != 256 * kept or compared_windows != kept:
+        print(f"{outputs} outputs in {compared_windows} windows compared, expected {256 * kept} in {kept}")
+        failed += 1
+    pattern = "".join(str(int(keep)) for keep in keeps)
+    print(f"{path.stem} (width {width}): {kept} of {windows} windows kept, {compared_windows} compared"
+          f" (keep {pattern[:windows]}, drain {pattern[windows:]}), {passed} passed, {failed} failed")
+    return passed, failed
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=int, action="append",
                         help="word width to test (repeatable); by default the package's, 9 and 12")
-    parser.add_argument("--case", type=Path, default=CASE)
+    parser.add_argument("cases", nargs="*", help="case names under tests/cases (default ifft_*)")
     arguments = parser.parse_args()
-    case = json.loads(arguments.case.read_text())
+    if arguments.cases:
+        paths = [CASES / f"{name}.json" for name in arguments.cases]
+    else:
+        paths = sorted(CASES.glob("ifft_*.json"))
     widths = arguments.width or sorted({ifft.package_width(), 9, 12})
 
     passed = 0
     failed = 0
     for width in widths:
         begin = time.time()
-        width_passed, width_failed = run_width(case, width)
-        print(f"width {width}: {width_passed} passed, {width_failed} failed, {time.time() - begin:.1f} s")
-        passed += width_passed
-        failed += width_failed
+        binary = build(width)
+        for path in paths:
+            case_passed, case_failed = run_case(path, json.loads(path.read_text()), width, binary)
+            passed += case_passed
+            failed += case_failed
+        print(f"width {width}: {time.time() - begin:.1f} s")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

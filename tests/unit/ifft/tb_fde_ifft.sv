@@ -10,6 +10,7 @@ module tb_fde_ifft;
   logic rst = 1'b1;
   logic enable = 1'b0;
   logic in_first = 1'b0;
+  logic in_keep = 1'b0;
   logic [SAMPLE_WIDTH-1:0] in0 = '0;
   logic [SAMPLE_WIDTH-1:0] in1 = '0;
   logic [SAMPLE_WIDTH-1:0] out0;
@@ -22,6 +23,7 @@ module tb_fde_ifft;
     .scan_en  (1'b0),
     .enable   (enable),
     .in_first (in_first),
+    .in_keep  (in_keep),
     .in0      (in0),
     .in1      (in1),
     .out0     (out0),
@@ -34,9 +36,9 @@ module tb_fde_ifft;
     forever #454 clk = ~clk;
   end
 
-  // stimulus: {in_first, in1, in0} per enabled cycle, expected {out1, out0} per output step
-  logic [2*SAMPLE_WIDTH:0] stimulus [MAX_STEPS];
-  logic [2*SAMPLE_WIDTH-1:0] expected [MAX_STEPS];
+  // stimulus: {in_keep, in_first, in1, in0} per enabled cycle, expected {check, out1, out0} per output step
+  logic [2*SAMPLE_WIDTH+1:0] stimulus [MAX_STEPS];
+  logic [2*SAMPLE_WIDTH:0] expected [MAX_STEPS];
   logic enable_pattern [MAX_STEPS * 2];
   int steps;
   int cycles;
@@ -48,6 +50,8 @@ module tb_fde_ifft;
   logic [2*SAMPLE_WIDTH:0] held;
   int step = 0;
   int checked = 0;
+  int checked_windows = 0;
+  int marked = 0;
   int passed = 0;
   int failed = 0;
   int reported = 0;
@@ -107,21 +111,27 @@ module tb_fde_ifft;
       if (enable) begin
         int index;
         index = output_index(step);
-        if (index >= 0) begin
+        // outputs of dropped windows carry no check bit
+        if (index >= 0 && expected[index][2*SAMPLE_WIDTH]) begin
           checked++;
-          if ({out1, out0} === expected[index]) begin
+          if (index % 256 == 0) begin
+            checked_windows++;
+          end
+          if ({out1, out0} === expected[index][2*SAMPLE_WIDTH-1:0]) begin
             passed++;
           end else begin
-            fail($sformatf("output %0d got %h expected %h", index, {out1, out0}, expected[index]));
+            fail($sformatf("output %0d (window %0d) got %h expected %h", index, index / 256, {out1, out0},
+                           expected[index][2*SAMPLE_WIDTH-1:0]));
           end
         end
         if (out_first !== first_output(step)) begin
           fail($sformatf("out_first %b", out_first));
         end
-        {in_first, in1, in0} = stimulus[step];
+        {in_keep, in_first, in1, in0} = stimulus[step];
         step++;
       end else begin
         in_first = 1'($urandom);
+        in_keep = 1'($urandom);
         in0 = SAMPLE_WIDTH'($urandom);
         in1 = SAMPLE_WIDTH'($urandom);
       end
@@ -130,9 +140,13 @@ module tb_fde_ifft;
     if (step < steps) begin
       fail("enable pattern ended before the stimulus");
     end
-    if (checked != windows * 256) begin
-      fail($sformatf("%0d outputs checked, %0d expected", checked, windows * 256));
+    for (int i = 0; i < windows * 256; i++) begin
+      marked += int'(expected[i][2*SAMPLE_WIDTH]);
     end
+    if (checked != marked) begin
+      fail($sformatf("%0d outputs checked, %0d expected", checked, marked));
+    end
+    $display("COMPARED %0d %0d", checked, checked_windows);
     $display("RESULT %0d %0d", passed, failed);
     $finish;
   end
