@@ -121,8 +121,9 @@ module fde_fft
   end
 
   // delay-line clocks only while a kept window needs them
-  // A window needs the delay of stage s from its first write, the edge after its first word reaches the stage,
-  // until its last difference has been read, D + 253 edges later. Each bound has two edges to spare.
+  // A window's first word reaches stage s on edge input_depth(s) + 1 after in_first. Its delay line is written
+  // from the next edge on and read for the last time D + 253 edges after that word. The gate opens two edges
+  // early and closes three edges late.
   logic [2:0] line_active;
 
   for (genvar s = 1; s <= 3; s++) begin : g_line_active

@@ -217,9 +217,9 @@ module fde_ifft (
   );
 
   // delay-line clocks only while a kept window needs them
-  // A window needs the delay of lane stage s from its first write, the edge after its first word reaches the
-  // stage's input register, until its last difference has been read, D + 253 edges later. Each bound has two
-  // edges to spare.
+  // A window's first word reaches the input register of lane stage s on edge stage_input(s) + 1 after in_first.
+  // Its delay line is written from the next edge on and read for the last time D + 253 edges after that word.
+  // The gate opens two edges early and closes three edges late.
   logic [2:0] line_active;
 
   for (genvar s = 6; s <= 8; s++) begin : g_line_active
