@@ -115,7 +115,9 @@ puts "clock tree: [llength $::sram_clock_pins] sram clock pins joined"
 
 # sram port clock gates onto the register tree
 # A port's own gate takes the place of the buffer above, so the macro still sees a clock edge at the level of
-# its registers.
+# its registers. Where that level is the output of a unit's clock gate, the port's gate goes beside that gate
+# instead: the few registers there keep their short clock wire, which reached 69 ps of slew with the port's
+# gate at the macro.
 foreach entry $::sram_gates {
   lassign $entry gate iterm root
   set feed [leaf_feed $root $iterm]
@@ -123,6 +125,14 @@ foreach entry $::sram_gates {
     set feed $root
   }
   [$gate findITerm CLK] connect $feed
+  set driver [[net_driver $feed] getInst]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    lassign [$driver getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "clock tree: %s gated by %s beside %s" [$iterm getName] [$gate getName] [$driver getName]]
+    continue
+  }
   place_beside $gate $iterm
   puts [format "clock tree: %s gated by %s beside it, fed from %s" [$iterm getName] [$gate getName] [$feed getName]]
 }
