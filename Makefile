@@ -74,7 +74,7 @@ signoff: clean
 	{ $(MAKE) --no-print-directory gds; echo $$? > $(SIGNOFF_CONSOLE)/gds.status; } 2>&1 | tee $(SIGNOFF_CONSOLE)/gds.txt
 	test "$$(cat $(SIGNOFF_CONSOLE)/gds.status)" = 0
 	status=0; \
-	for step in routed-timing views; do \
+	for step in routed-timing views macro-clock; do \
 	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
 	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
 	done; \

@@ -12,7 +12,7 @@ CHECK_MODES = func:constraints/pirita_fde_func.sdc shift:constraints/pirita_fde_
 LATENCY_LIMIT = 1400
 LATENCY_SPREAD_LIMIT = 1
 
-.PHONY: final-checks scan-shift gate-latency layout-checks layer-check clock-slew ir-workload
+.PHONY: final-checks scan-shift gate-latency layout-checks layer-check clock-slew ir-workload macro-clock
 
 # gate-level models
 # Kit cells are modelled from the slow Liberty, the clock gate included; the SRAMs keep their behavioural models.
