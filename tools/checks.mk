@@ -38,3 +38,17 @@ ir-workload: $(CHECK_DB)
 	  STUDY_REPORTS=$(CHECK_DIR)/ir_workload PLATFORM_DIR=$(PLATFORM_DIR) TYPICAL_LIB_FILES="$(call corner_libs,TT)" \
 	  $(LAYPNR) -exit flow/ir_study.tcl > $(CHECK_DIR)/ir_workload/ir_study.log 2>&1; status=$$?; \
 	  grep "^power\|^bumps\|^ir\|^tracks" $(CHECK_DIR)/ir_workload/ir_study.log; exit $$status
+
+# clock latency at each SRAM against the registers of its worst paths, setup at the slow corner and hold at the
+# fast one, one session a corner
+macro-clock: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  name=$$([ $$corner = SS ] && echo slow || echo fast); \
+	  CORNER_LIBS="$$([ $$corner = SS ] && echo '$(call corner_libs,SS)' || echo '$(call corner_libs,FF)')" \
+	    MACRO_DB=$< MACRO_SPEF=$(CHECK_SPEF) MACRO_SDC=$(FUNC_SDC) CORNER_NAME=$$name \
+	    $(LAYPNR) -threads 4 -exit flow/macro_clock.tcl > $(CHECK_DIR)/macro_clock_$$corner.log 2>&1 || status=1; \
+	  grep "^macro\|^u_" $(CHECK_DIR)/macro_clock_$$corner.log; \
+	done; \
+	exit $$status
