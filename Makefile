@@ -227,3 +227,18 @@ pin-table: $(VIEWS_DIR)/pirita_fde.lef
 	python3 flow/pin_table.py $< -o doc/integration_pins.rst --source "$(PIN_TABLE_SOURCE)"
 
 include tools/views.mk
+
+# workload power by unit and kind, and each SRAM's accesses against its clock edges, from the sign-off's power
+# table and a run of the workload on the RTL
+POWER_TABLES ?= runs/power_tables_1_1.rst
+POWER_TITLE ?= Release 1.1
+POWER_SOURCE ?= commit $(shell git rev-parse --short HEAD)
+
+.PHONY: power-table
+power-table:
+	mkdir -p $(BUILD)/power
+	python3 tests/power/access_count.py --out $(BUILD)/power/access.tsv
+	python3 flow/power_table.py --power $(BUILD)/signoff/pirita_fde/power/instances.tsv \
+	  --netlist $(FLOW_RESULTS)/6_final.v --access $(BUILD)/power/access.tsv --liberty $(LIBRARY_DIR) \
+	  --title "$(POWER_TITLE)" --source "$(POWER_SOURCE)" > $(POWER_TABLES).new
+	mv $(POWER_TABLES).new $(POWER_TABLES)
