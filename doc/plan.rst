@@ -148,6 +148,12 @@ have the wrong ports or OR a write into the old word, so the project has its own
 models on the Liberty pins (``tb/models``). Bits that a unit leaves free in a macro word are
 written as zero.
 
+Each SRAM port is clocked only on the edges that it uses. The wrapper puts a clock gate in front of
+every macro clock pin, enabled by the registered chip enable of a single-port macro or by the
+registered read or write enable of a register file, so an edge with the enable low, which leaves
+the macro unchanged, never reaches it. The FFT and IFFT delay lines read and write on every edge
+of their unit clock, and their gates open only while a kept window needs the line (next section).
+
 Number formats and scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -228,6 +234,17 @@ buffer supplies a window. At the line rate the chain holds 24 cycles in every 28
 delay-feedback transform emits a window's second half while the next enters, so every block slot
 runs a window, dropped or not. Each window carries a tag (frame, block number, keep) to the
 reorder buffer.
+
+After the last kept block of a frame the chain runs three more windows, whose only use is to carry
+that block out of the FFT, the multiply and the IFFT. Each of the six delay lines of the two
+transforms (FFT lane stages 1 to 3, IFFT lane stages 6 to 8) is therefore clocked only while a kept
+window needs it. The keep flag travels with ``in_first`` into the FFT and, through the multiply,
+into the IFFT. A window's first word reaches stage *s* a fixed number of enabled edges after its
+``in_first``. The line is written from the next edge on and read for the last time *D* + 253
+edges after that word, for a delay of *D*. The gate (``fde_keep_window``) opens two edges before
+the first write and closes three edges after the last read, and stays open from the first edge on
+while an older kept window still needs the line. Outputs of dropped windows then carry old
+delay-line words, which nothing downstream reads.
 
 A CEF start re-phases the grid. The old-grid block in progress still runs as a window with
 keep = 0, unless its frame has already ended. The new grid starts with the window of block -2,
@@ -399,7 +416,11 @@ trees, hold repair and routing (release 1.0).
      - 48 um
 
 Each region's width is its units' synthesized cell area at the block's mean density, plus its
-macros and their channels. The coefficient unit is the largest region, as the review found
+macros and their channels, with its edges on a 2.16 um grid (40 sites), so that a small change of
+the logic moves no macro. A west-facing macro then stands 3 sites past an 8-site period (0.432 um,
+9 M5 tracks), where an M5 track falls 18 nm inside its 24 nm pins. One site further east the
+router left about 530 shorts and spacing faults along the pin edge of the FFT's 128-word delay
+lines. The coefficient unit is the largest region, as the review found
 (R10). Macros sit against the north and south core edges in R0 or MY, so that their pin edge on M4
 faces the logic that uses it, with 9 um of channel on the pin side and a 1 um halo elsewhere. Rows
 are cut out of these keep-outs. Up to the equalizer multiply the macros stand at the east end of
@@ -418,8 +439,11 @@ the sign-off configuration and the placement checks compare them). The grid has 
 followpins and straps on M3 to M7. M6 and M7 straps take at most 24% of their layer's tracks inside
 the block, against the 25% limit. Macros join through M5 to their M4 pins. The drop limit is 2.5%
 per rail (17.5 mV at the typical corner), with each 256-word SRAM at 2 mW and each smaller one at
-1 mW. The sign-off holds the same limit with each SRAM at its own Liberty power on the workload,
-which is higher (3.1 mW for a ``fakeram7_256x32``, 3.4 mW for a regfile).
+1 mW. The sign-off holds the same limit with each SRAM at its own Liberty power on the workload.
+With the SRAM ports clocked on their accesses that power lies below the specified figure for most
+single-port macros, so the project's own final check (``make ir-workload``) loads the routed grid
+with every standard cell at its workload power from the sign-off's power table and every SRAM at
+the larger of its workload power and its specified figure, and holds both rails to 2.5% as well.
 
 Most of the drop at the SRAMs is lateral, in M6 and M7 between the bumps and the macro rows along
 the north and south edges, and under 2 mV of it lies in the macro grid. M6 straps are therefore
@@ -442,11 +466,18 @@ Clock tree and test
 -------------------
 
 ``clk_core`` enters at the middle of the south edge. SRAM clock pins are hung on the register tree
-after it is built. The ``clk_axi`` tree is balanced to ``clk_core`` within 30 ps at the registers
+after it is built. The clock input of each SRAM port's gate is taken off before the tree is built
+and joined afterwards to the net above the leaf buffer nearest to the macro, with the gate beside
+the pin. Where that net is the output of a unit's clock gate (the coefficient banks), the port's
+gate stays beside that gate, so that the few registers on it keep a short clock wire.
+``make macro-clock`` reports the clock latency at each macro against the registers of its worst
+paths. The ``clk_axi`` tree is balanced to ``clk_core`` within 30 ps at the registers
 that exchange data. Clock gates are instantiated per unit (correlator, coefficient unit and each
 bank, FFT, multiply and IFFT on the chain enable, block buffer and reorder buffer) and for the
 AXI configuration registers and command toggles, which are clocked on register writes. Each
-gate's enable includes its domain's synchronized reset and its test enable is ``scan_en``. The
+gate's enable includes its domain's synchronized reset and its test enable is ``scan_en``. The SRAM
+port gates are the exception to the reset rule: no register lies behind them, and a macro holds no
+state that a reset clears. The
 AXI handshake flags and the read data register stay on the ungated ``clk_axi``.
 
 Every flip-flop but the reset synchronizers and the first stage of each synchronizer becomes a

@@ -231,3 +231,9 @@ two cells read 7.5 mV and 9.7 mV, so the vectorless activity of the study is far
 workload's at the egress. The study is an estimate and its VSS figure is over the limit. It is
 listed with the open items, and the sign-off figure, which takes every SRAM at or above its
 specified power but two, is the one that closes the item.
+
+The figures of this section rest on a lighter load than stated. The drop engine's instance power
+replaces the power engine's figure rather than adding to it, so the study set each SRAM to its
+specified figure minus its Liberty power. On the placed design of release 1.0 (758f5bb) it carried
+48.6 mW instead of 67.8 mW. With each SRAM set to its specified figure that placement reads
+18.11 mV (2.59%) on VDD and 23.75 mV (3.39%) on VSS. ``flow/ir_study.tcl`` was corrected for release 1.1 (``runs/power_1_1.rst``).

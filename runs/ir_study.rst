@@ -32,7 +32,9 @@ bumps. The fourth row at y = 140 um would need a die at least 145.0 um tall.
      - 36.65 mW
 
 The macro Liberty carries some internal power of its own, so the study adds the difference to
-bring each macro to its figure. Layer and via resistances are the platform's layer RC settings.
+bring each macro to its figure. That was wrong: the drop engine's instance power replaces the power
+engine's figure, so each SRAM carried its figure minus its Liberty power, and every drop in this
+record rests on that lighter load (``runs/ir_closure.rst``, last section). Layer and via resistances are the platform's layer RC settings.
 The worst drop is read at the cell and macro supply pins.
 
 First floorplan
