@@ -187,6 +187,35 @@ Some lines of the failing runs::
 The layer check's GDS reader took the single top cell and stopped with an error on a file with
 several. It now counts the shapes of every cell in the file.
 
+Drop at the specified SRAM load
+-------------------------------
+
+Release 1.1 adds a sixth final check, ``ir-workload`` (``flow/ir_study.tcl`` with
+``STUDY_LOAD=workload``). It loads the routed grid at the typical corner with every standard cell at
+its power in the sign-off's power table (``build/signoff/pirita_fde/power/instances.tsv``) and every
+SRAM at the larger of its workload power and its specified figure (2 mW for a 256-word macro,
+1 mW for a smaller one), feeds both rails from the bump checkerboard, and fails when a rail drops
+more than 2.5% or an M6 or M7 track share exceeds 24%. It writes the load of every SRAM to
+``srams.tsv`` and fails when the drop engine's own total differs from the applied load by more
+than 1%. On the routed database of release 1.0 it read 14.77 mV (2.11%) on VDD and 14.08 mV
+(2.01%) on VSS at 92.84 mW. It was seen to fail on bad tables made from that build's:
+
+=====================================================  ============================================
+bad input                                              result
+=====================================================  ============================================
+one regfile raised to 50 mW                            VDD 14.48%, VSS 9.29%, both at that macro
+no table                                               ``ir study: no power table``
+a power of ``1.4e-3x``                                 ``line 222045 of the power table has the
+                                                       power 1.4e-3x``
+one register renamed                                   ``... is missing from the power table``
+an unknown powered row, or an extra tap with power     ``... of the power table is not in the
+                                                       database``
+=====================================================  ============================================
+
+``make macro-clock`` is a report, not a check: it gives each SRAM's clock latency against the
+registers of its worst setup path at the slow corner and its worst hold path at the fast corner.
+It fails only when a macro has no such path, as it did with constraints that define no clock.
+
 Notes and gaps
 --------------
 
