@@ -4,7 +4,7 @@ Design review
 The plan was reviewed twice against the requirements before any RTL was written, by reviewers who
 had no part in it. Each finding below was worked as a concrete case and is kept with its fix and
 the test or run that covers it. Findings R1 to R11 come from the first review and C1 to C4 from the
-second. Every covering test and run named below was run on the frozen RTL with the clock gate of the
+second. P1 and P2 come from the review of release 1.0, and their tests were run on release 1.1. Every covering test and run named below was run on the frozen RTL with the clock gate of the
 AXI configuration registers (commit 31d9cc7) and passes, the ``ir`` check of R9 included (2.07% and
 2.04%). The records are in ``runs/``.
 
@@ -128,3 +128,18 @@ AXI configuration registers (commit 31d9cc7) and passes, the ``ir`` check of R9 
      - An abort pulses ``sb_frame_end`` for one cycle with ``sb_valid`` low. The decoder takes this
        as an aborted frame.
      - ``test=afe_gap``.
+   * - P1
+     - With ``grid_first_symbol[15]`` held at 0 in the block buffer, blocks from 2,341 on of a long
+       grid read small first symbols and are kept. The bench never runs a grid that long, so
+       the sign-off's mutant 96 survives.
+     - minor
+     - A unit case runs one 69-bit frame's grid on to 527,000 pairs.
+     - Block buffer unit test with ``tests/cases/frame_buffer_long_grid.json``: 16 windows
+       against the model's 8 with the mutant, 8 without (``doc/plan.rst``).
+   * - P2
+     - The netlist stamp followed the dates of the stage scripts, so a new checkout over a kept
+       ``build/`` synthesized and laid out the block again.
+     - minor
+     - Every step follows content digests of its committed inputs.
+     - ``runs/build_digests.rst``: a third checkout over the kept build rebuilds nothing, and a
+       changed script reruns only its steps.
