@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 from fft import FFT_WIDTH, check_against_numpy, error_bound, fft512_stream  # noqa: E402
+from keep_window import fft_arrival, fft_delay, gate_edges  # noqa: E402
 
 BUILD = ROOT / "build" / "unit" / "fft"
 CASES = ROOT / "tests" / "cases"
@@ -109,6 +110,32 @@ def stimulus_lines(case, generator, keep_generator, words, reset):
     return lines
 
 
+def check_line_clocks(output, lines):
+    """macro clock edges of the gated delay lines against the gate's rule"""
+    edges = []
+    for line in lines:
+        word = int(line, 16)
+        reset = bool(word >> 26 & 1)
+        if reset or word >> 25 & 1:
+            edges.append((reset, bool(word >> 27 & 1) and bool(word >> 24 & 1)))
+    passed = 0
+    failed = 0
+    counts = []
+    for stage in (1, 2, 3):
+        expected = gate_edges(edges, fft_arrival(stage), fft_delay(stage))
+        found = re.search(rf"^line {stage} clock edges (\d+) (\d+) (\d+) (\d+)$", output, re.MULTILINE)
+        seen = [int(value) for value in found.groups()] if found else []
+        if seen == [expected] * 4:
+            passed += 1
+        else:
+            print(f"  line {stage} clock edges {seen or 'missing'}, expected {expected}"
+                  " (even read, even write, odd read, odd write)")
+            failed += 1
+        counts.append(str(expected))
+    print(f"  line clock edges expected (stages 1 to 3): {', '.join(counts)}")
+    return passed, failed
+
+
 def pack_chip(chip):
     i, q = (int(value) & 0x3F for value in chip)
     return (i << 6) | q
@@ -175,8 +202,12 @@ def run_case(path, width):
         return 0, 1
     passed, failed = (int(value) for value in summary[-1])
     for line in result.stdout.splitlines():
-        if not line.startswith("- ") and not re.match(r"(\d+ passed|compared )", line):
+        if not line.startswith("- ") and not re.match(r"(\d+ passed|compared |line \d clock edges)", line):
             print(f"  {line}")
+
+    gate_passed, gate_failed = check_line_clocks(result.stdout, lines)
+    passed += gate_passed
+    failed += gate_failed
 
     # every kept window is compared in full
     kept = sum(keeps[:windows])

@@ -43,6 +43,35 @@ module tb_fde_fft;
   int resets_seen;
   string directory;
 
+  // macro clock edges of the gated delay lines after the first reset, per stage {even read, even write,
+  // odd read, odd write}
+  logic counting = 1'b0;
+  int   line_edges [1:3][4];
+
+  for (genvar s = 1; s <= 3; s++) begin : g_line_edges
+    initial begin
+      for (int i = 0; i < 4; i++) begin
+        line_edges[s][i] = 0;
+      end
+    end
+
+    always @(posedge dut.u_lane_even.g_stage[s].g_ram.u_delay.u_ram.read_clk) begin
+      line_edges[s][0] += int'(counting);
+    end
+
+    always @(posedge dut.u_lane_even.g_stage[s].g_ram.u_delay.u_ram.write_clk) begin
+      line_edges[s][1] += int'(counting);
+    end
+
+    always @(posedge dut.u_lane_odd.g_stage[s].g_ram.u_delay.u_ram.read_clk) begin
+      line_edges[s][2] += int'(counting);
+    end
+
+    always @(posedge dut.u_lane_odd.g_stage[s].g_ram.u_delay.u_ram.write_clk) begin
+      line_edges[s][3] += int'(counting);
+    end
+  end
+
   task automatic check_outputs();
     logic expected_first;
     expected_first = enabled_count >= FFT_LATENCY && first_seen[enabled_count - FFT_LATENCY];
@@ -115,6 +144,7 @@ module tb_fde_fft;
     repeat (4) @(posedge clk);
     #1;
     rst = 1'b0;
+    counting = 1'b1;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       {in_keep, rst, enable, in_first, in0, in1} = stimulus[cycle];
@@ -140,6 +170,10 @@ module tb_fde_fft;
     end
     if (marker_errors > 0) begin
       failed++;
+    end
+    for (int s = 1; s <= 3; s++) begin
+      $display("line %0d clock edges %0d %0d %0d %0d", s, line_edges[s][0], line_edges[s][1],
+               line_edges[s][2], line_edges[s][3]);
     end
     $display("compared %0d pairs in %0d windows", compared_pairs, compared_windows);
     $display("%0d passed, %0d failed", passed, failed);

@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 import ifft  # noqa: E402
+from keep_window import gate_edges, ifft_arrival, ifft_delay  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "unit" / "ifft"
@@ -120,6 +121,34 @@ def write_case(case, width, directory):
     (directory / "enable.txt").write_text("".join(f"{bit}\n" for bit in enable))
     sizes = [len(stimulus), len(enable), len(case["windows"]), len(starts)] + starts
     (directory / "sizes.txt").write_text(" ".join(str(value) for value in sizes) + "\n")
+    return stimulus, enable
+
+
+def check_line_clocks(output, stimulus, enable, width):
+    """macro clock edges of the gated delay lines against the gate's rule"""
+    # the bench stops on the cycle that sets the last word, before its edge
+    words = iter(stimulus[:-1])
+    edges = []
+    for bit in enable[:-1]:
+        if bit:
+            word = next(words)
+            edges.append((False, bool(word >> (4 * width + 1) & 1) and bool(word >> (4 * width) & 1)))
+    passed = 0
+    failed = 0
+    counts = []
+    for stage in (6, 7, 8):
+        expected = gate_edges(edges, ifft_arrival(stage), ifft_delay(stage))
+        found = re.search(rf"^LINE {stage} (\d+) (\d+) (\d+) (\d+)$", output, re.MULTILINE)
+        seen = [int(value) for value in found.groups()] if found else []
+        if seen == [expected] * 4:
+            passed += 1
+        else:
+            print(f"line {stage} clock edges {seen or 'missing'}, expected {expected}"
+                  " (lane 0 read, lane 0 write, lane 1 read, lane 1 write)")
+            failed += 1
+        counts.append(str(expected))
+    print(f"line clock edges expected (stages 6 to 8): {', '.join(counts)}")
+    return passed, failed
 
 
 def package_copy(width, directory):
@@ -150,14 +179,17 @@ def build(width):
 def run_case(path, case, width, binary):
     directory = BUILD / f"width{width}" / path.stem
     directory.mkdir(parents=True, exist_ok=True)
-    write_case(case, width, directory)
+    stimulus, enable = write_case(case, width, directory)
     result = subprocess.run([str(binary), f"+dir={directory}"], capture_output=True, text=True)
     print("".join(line + "\n" for line in result.stdout.splitlines()
-                  if not line.startswith(("RESULT", "COMPARED", "- "))), end="")
+                  if not line.startswith(("RESULT", "COMPARED", "LINE", "- "))), end="")
     match = re.search(r"RESULT (\d+) (\d+)", result.stdout)
     if result.returncode != 0 or match is None:
         return 0, 1
     passed, failed = int(match.group(1)), int(match.group(2))
+    gate_passed, gate_failed = check_line_clocks(result.stdout, stimulus, enable, width)
+    passed += gate_passed
+    failed += gate_failed
 
     # every kept window is compared in full
     keeps = keep_flags(case)[0]

@@ -56,6 +56,35 @@ module tb_fde_ifft;
   int failed = 0;
   int reported = 0;
 
+  // macro clock edges of the gated delay lines after the first reset, per lane stage 6 to 8 {lane 0 read,
+  // lane 0 write, lane 1 read, lane 1 write}
+  logic counting = 1'b0;
+  int line_edges [6:8][4];
+
+  for (genvar s = 6; s <= 8; s++) begin : g_line_edges
+    initial begin
+      for (int i = 0; i < 4; i++) begin
+        line_edges[s][i] = 0;
+      end
+    end
+
+    always @(posedge u_dut.u_lane0.g_stage[s-1].g_macro.u_delay.u_macro.read_clk) begin
+      line_edges[s][0] += int'(counting);
+    end
+
+    always @(posedge u_dut.u_lane0.g_stage[s-1].g_macro.u_delay.u_macro.write_clk) begin
+      line_edges[s][1] += int'(counting);
+    end
+
+    always @(posedge u_dut.u_lane1.g_stage[s-1].g_macro.u_delay.u_macro.read_clk) begin
+      line_edges[s][2] += int'(counting);
+    end
+
+    always @(posedge u_dut.u_lane1.g_stage[s-1].g_macro.u_delay.u_macro.write_clk) begin
+      line_edges[s][3] += int'(counting);
+    end
+  end
+
   task automatic fail(string message);
     failed++;
     if (reported < 10) begin
@@ -100,6 +129,7 @@ module tb_fde_ifft;
 
     repeat (4) @(negedge clk);
     rst = 1'b0;
+    counting = 1'b1;
 
     for (int cycle = 0; cycle < cycles && step < steps; cycle++) begin
       held = {out_first, out1, out0};
@@ -145,6 +175,10 @@ module tb_fde_ifft;
     end
     if (checked != marked) begin
       fail($sformatf("%0d outputs checked, %0d expected", checked, marked));
+    end
+    for (int s = 6; s <= 8; s++) begin
+      $display("LINE %0d %0d %0d %0d %0d", s, line_edges[s][0], line_edges[s][1], line_edges[s][2],
+               line_edges[s][3]);
     end
     $display("COMPARED %0d %0d", checked, checked_windows);
     $display("RESULT %0d %0d", passed, failed);
