@@ -243,8 +243,9 @@ into the IFFT. A window's first word reaches stage *s* a fixed number of enabled
 ``in_first``. The line is written from the next edge on and read for the last time *D* + 253
 edges after that word, for a delay of *D*. The gate (``fde_keep_window``) opens two edges before
 the first write and closes three edges after the last read, and stays open from the first edge on
-while an older kept window still needs the line. Outputs of dropped windows then carry old
-delay-line words, which nothing downstream reads.
+while an older kept window still needs the line. It also passes the first edge after every kept
+``in_first``, since its register is set there before it can compare. Outputs of dropped windows
+then carry old delay-line words, which nothing downstream reads.
 
 A CEF start re-phases the grid. The old-grid block in progress still runs as a window with
 keep = 0, unless its frame has already ended. The new grid starts with the window of block -2,
@@ -575,9 +576,10 @@ share, M6 and M7 track share and the layer check.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-With its default draw, the sign-off's mutant check catches all but four mutants on commit
-f85effc. With each of the four in place, every port of all twelve runs matches the unchanged RTL on
-every ``clk_core`` edge. Three of them cannot change a port.
+With its default draw, the sign-off's mutant check catches all but five mutants on release 1.1
+(four on commit f85effc, numbered 8, 93, 96 and 99 there). With each of the five in place, every
+port of all twelve runs matches the unchanged RTL on every ``clk_core`` edge. Three of them cannot
+change a port, and the other two are caught by unit tests.
 
 .. list-table::
    :header-rows: 1
@@ -594,11 +596,11 @@ every ``clk_core`` edge. Three of them cannot change a port.
        are false for every value, with any bit forced. The equalizer saturates in its own output
        stage. A Yosys induction proof of the changed instance against the unchanged one passes.
    * - 93
-     - bit 1 of ``windows_entered + 1'b1`` inverted (``fde_fft.sv`` line 204)
+     - bit 1 of ``windows_entered + 1'b1`` inverted (``fde_fft.sv`` line 227)
      - Equivalent. The counter steps 0, 3, 2 instead of 0, 1, 2 and then holds. Only
        ``windows_entered == 2`` is read, and 1 and 3 both step to 2 at the next ``in_first``, so
        ``out_first`` is unchanged.
-   * - 99
+   * - 100
      - ``enable_q`` reset to 1 (``fde_block_buffer.sv`` line 64)
      - Equivalent at the ports. ``enable_q`` feeds only ``busy``, which only holds the block
        buffer's clock gate open. Reset to 1, it adds at most two edges after a core reset, with
@@ -609,7 +611,14 @@ every ``clk_core`` edge. Three of them cannot change a port.
        reloads before any window closes. The FFT takes ``chain_even`` and ``chain_odd`` only on
        chain-enabled edges, or in reset into the window tail that ``out_first`` never marks.
 
-The fourth, mutant 96, holds ``grid_first_symbol[15]`` at 0 (``fde_block_buffer.sv`` line 171). The
+Mutant 105 inverts ``kept_first`` of the IFFT's stage-6 delay-line gate (``fde_ifft.sv`` line
+232). The gate then stays open on nearly every edge, which changes no output, only the power. The
+FFT and IFFT unit tests count the clock edges at both ports of every gated delay line and compare
+them with a model of the gate rule (``model/keep_window.py``). With the mutant, stage 6 of
+``tests/cases/ifft_keep_random.json`` takes 4,113 edges where the rule gives 1,967, and the test
+fails, as it does with any gate one edge longer or one edge late.
+
+Mutant 96 holds ``grid_first_symbol[15]`` at 0 (``fde_block_buffer.sv`` line 171). The
 bit first sets at block 2,341 of a grid (first symbol 32,774), whose window closes 525,200 pairs
 after the CEF start. That is 597 us at the line rate, against about 160 us for all twelve runs
 together, so the bench does not reach it. The block buffer unit test (``tests/unit/block_buffer/``)
