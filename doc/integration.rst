@@ -8,9 +8,9 @@ interface faces one edge: the AFE samples enter from the west, the soft bits lea
 AXI4-Lite slave is on the north edge and clocks, core reset and scan are on the south edge. Ports and
 registers are specified in :doc:`interface` and the budgets are derived in :doc:`plan`.
 
-Sign-off figures below are those of the sign-off of 31d9cc7 (``runs/closure_signoff.rst``).
-Figures read from the views come from ``make views`` on the routed database of 31d9cc7
-(``runs/handoff_views.rst``).
+Sign-off figures below are those of ``make signoff`` on c342800, the commit of release 1.1.
+Figures read from the views come from the ``make views`` step of the same run, on the routed
+database of c342800.
 
 Views
 -----
@@ -21,7 +21,7 @@ Views
     make views VIEWS_SOURCE=/path/to/results/asap7/pirita_fde/base
 
 The target runs each step once, prints the run time of each and stops at the first check that
-fails. On the routed database of 31d9cc7 it took 45 s on 4 threads.
+fails. On the routed database of c342800 it took 56 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +67,9 @@ Outline
 
 The die is 290.52 by 145.26 um (42,201 um\ :sup:`2`) with its origin at the lower left corner, and
 the core is 1.08 to 289.44 um by 1.08 to 144.18 um (``flow/config.mk``). The routed block holds
-109,269 cells at a utilization of 50.2% placed and 53.5% routed (sign-off of 31d9cc7). The abstract
-is a block of that size with its origin at (0, 0). It obstructs M1 to M7 over the whole die, so the
+108,502 cells, and cells, taps and macros fill 53.6% of the core (sign-off of c342800), against
+50.4% after placement (layout check on the placed database of the same build). The abstract is a
+block of that size with its origin at (0, 0). It obstructs M1 to M7 over the whole die, so the
 chip routes no signal across the block on those layers, and it leaves V7 and all above free for the
 chip's supply.
 The 21 SRAM macros lie inside the block and have no pins at its boundary. The kit's fake macros
@@ -87,7 +88,7 @@ table is generated from the abstract of the routed block, so it is checked again
 
 The AXI pins lie within 40 um of the middle of the north edge, inside the 45 um of the own check
 ``axi_middle``, and ``clk_core`` enters 0.96 um east of the middle of the south edge (abstract of
-``make views`` on 31d9cc7).
+``make views`` on c342800).
 
 Supply
 ------
@@ -99,19 +100,24 @@ beneath it. The die holds seven columns and four rows of whole landings, 14 bump
 
 The M7 straps are 0.288 um wide at a pitch of 3.2 um per rail, VDD and VSS alternating, and run
 across the core from south to north. They are the block's supply pins in the abstract: 90 straps of
-VDD and 90 of VSS (``make views`` on 31d9cc7). The grid below them (M1 and M2 followpins, straps on
+VDD and 90 of VSS (``make views`` on c342800). The grid below them (M1 and M2 followpins, straps on
 M3 to M6) is covered by the obstructions.
 
 The sign-off sources are the points where a rail's straps cross its bumps' landings, 132 for VDD
 and 134 for VSS. ``flow/bump_sources.py`` derives them from the block's DEF and they stand under
 ``[power]`` in ``signoff/pirita_fde.toml``. The static drop limit of 2.5% per rail is measured from
 these landings inward, so the package, the bumps and the chip's layers above M7 are the chip's
-budget and not the block's. The static drop is 2.07% on VDD and 2.04% on VSS, with every SRAM at
-its own Liberty power on the workload (sign-off of 31d9cc7). The worst drops lie at regfiles along
-the south edge (``runs/ir_closure.rst``).
+budget and not the block's. The sign-off loads every cell and every SRAM at its power on the
+workload and reads a static drop of 1.47% on VDD and 1.55% on VSS (sign-off of c342800). Nine
+of the 21 SRAMs draw less on the workload than their specified figure, so the project's final
+check ``ir-workload`` loads the same grid with every SRAM at the larger of its workload power and
+its specified figure, and reads 1.59% on VDD and 1.55% on VSS (``make final-checks`` in the same
+run, ``runs/own_checks.rst``). In both, the worst drops lie at the transforms' register files along
+the south edge.
 
 Checked against the LEF, in which ``flow/views/finish_abstract.py`` finds every source point of
-``[power]`` on an M7 strap of its own rail, and against the sign-off's ``ir`` check.
+``[power]`` on an M7 strap of its own rail, against the sign-off's ``ir`` check and against the
+final check ``ir-workload``.
 
 Clocks
 ------
@@ -146,7 +152,7 @@ registers, so the chip's registers that exchange data with the block must be clo
 arrival. The boundary constraints name, for each clock, the register whose clock pin lies nearest
 the mean, and the Liberty models give the tree as clock-tree arcs. The reference registers were
 reached at these times after the edge at the pin, early to late, with parasitics and without
-derates (model sessions of ``make views`` on 31d9cc7):
+derates (model sessions of ``make views`` on c342800):
 
 .. list-table::
    :header-rows: 1
@@ -156,22 +162,22 @@ derates (model sessions of ``make views`` on 31d9cc7):
      - TT, ps
      - FF, ps
    * - ``clk_core``
-     - 339 to 360
-     - 246 to 260
-     - 193 to 203
+     - 304 to 323
+     - 222 to 235
+     - 174 to 184
    * - ``clk_axi``
-     - 371 to 382
-     - 258 to 264
-     - 192 to 197
+     - 345 to 357
+     - 241 to 248
+     - 180 to 185
    * - ``clk_afe``
      - 112 to 118
      - 80 to 84
-     - 61 to 64
+     - 62 to 65
 
-``clk_axi`` passes nine delay buffers ahead of its tree, which balance it to the ``clk_core``
-registers that exchange data with it. The port skew at SS is 31.2 ps on ``clk_core``, 1.9 ps on
-``clk_axi`` and 1.0 ps on ``clk_afe``, against limits of 45.5, 90.9 and 113.6 ps, and the largest
-slew at the 18,638 clock pins is 35.4 ps at TT, against 60 ps (sign-off of 31d9cc7). Checked
+``clk_axi`` passes eight delay buffers ahead of its tree, which balance it to the ``clk_core``
+registers that exchange data with it. The port skew at SS is 13.5 ps on ``clk_core``, 2.6 ps on
+``clk_axi`` and 0.8 ps on ``clk_afe``, against limits of 45.5, 90.9 and 113.6 ps, and the largest
+slew at the 18,714 clock pins is 35.0 ps at TT, against 60 ps (sign-off of c342800). Checked
 against the SDC, the Liberty models and the sign-off's ``clocks`` check.
 
 Resets
@@ -222,12 +228,12 @@ and a chain of odd length delivers its bits inverted.
      - output
    * - 0 to 12
      - ``clk_core``
-     - 1,291
-     - inverted
+     - 1,296
+     - true
    * - 13
      - ``clk_core``
-     - 1,284
-     - true
+     - 1,295
+     - inverted
    * - 14
      - ``clk_afe``
      - 456
@@ -237,7 +243,7 @@ and a chain of odd length delivers its bits inverted.
      - 72
      - true
 
-The chains hold 18,595 scan flops (chain trace of ``make views`` on 31d9cc7). ``scan_en`` high
+The chains hold 18,671 scan flops (chain trace of ``make views`` on c342800). ``scan_en`` high
 selects the shift path of every scan flop and is the test enable of every clock gate. ``scan_mode``
 high holds every domain out of reset, so that the reset ports pass straight through the
 synchronizers. The tester drives each clock from its own channel at 10 ns (100 MHz) with both
@@ -293,10 +299,10 @@ paths when the chip's registers are clocked at the mean arrivals given above.
 
 The boundary constraints carry no derate. The block's own sign-off adds 5% early and late on cells
 and nets, and 10% on the SRAM macros, whose views are typical only. With these, setup slack at SS
-is +19.2 ps in ``func`` and +508 ps in ``shift``, and hold slack is +49.0 ps at SS, +32.8 ps at TT
-and +19.8 ps at FF in both modes (sign-off of 31d9cc7). Without derates, the boundary constraints
-give +57.3 ps setup and +56.3 ps hold in ``func`` and +520.0 ps and +56.3 ps in ``shift`` at SS
-(``make views`` on 31d9cc7). Checked against the SDC and the sign-off's ``slack`` check.
+is +18.6 ps in ``func`` and +470 ps in ``shift``, and hold slack is +52.0 ps at SS, +32.4 ps at TT
+and +19.6 ps at FF in both modes (sign-off of c342800). Without derates, the boundary constraints
+give +60.4 ps setup and +56.2 ps hold in ``func`` and +485.6 ps and +56.2 ps in ``shift`` at SS
+(``make views`` on c342800). Checked against the SDC and the sign-off's ``slack`` check.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -313,9 +319,9 @@ at every corner, and each model's header comment says so.
 ``s_axi_wdata[0]``, and the late and early clock-to-output delays of ``sb_soft[0]`` and
 ``s_axi_rdata[0]``, with the block's own paths reported in the same session. It interpolates the
 model's tables at the slews and the load of the reported path and fails on a difference above
-2 ps. At all three corners every arc agreed within 0.75 ps, and the setup of an AXI input is
-negative and its hold is large (-103.6 ps and +227.0 ps at SS), because ``clk_axi`` reaches its
-registers 370 to 386 ps after the pin (``make views`` on 31d9cc7).
+2 ps. At all three corners every arc agreed within 0.79 ps, and the setup of an AXI input is
+negative and its hold is large (-104.6 ps and +219.6 ps at SS), because ``clk_axi`` reaches its
+registers 341 to 358 ps after the pin (``make views`` on c342800).
 
 Function, latency and throughput
 --------------------------------
@@ -325,7 +331,7 @@ The register map, the AXI transfers and the behaviour at each interface are spec
 of one cycle, against the limit of 1,400 (bench ``test=workload`` on the RTL
 and on the routed netlist, ``make final-checks``). The chain takes one 512-chip window every 256
 core cycles, 9% above the line rate of 1.76 Gchip/s (bench ``test=capacity`` at a ``clk_afe`` of
-2.078 ns). Both are figures of the sign-off of 31d9cc7.
+2.078 ns). Both are figures of the sign-off of c342800.
 
 Technology
 ----------
@@ -354,9 +360,12 @@ Estimates and omissions
      - The SRAM macros have typical Liberty views only. Every figure on a macro path, in the
        sign-off and in the Liberty models, is an estimate.
    * - power
-     - The workload draws 92.6 mW, of which about 64 mW in the 21 SRAMs at their own Liberty
-       power, with nothing added (sign-off of 31d9cc7). The specification gives 2 mW per 256-word
-       SRAM and 1 mW per smaller one, 29 mW in all. The power and the IR drop rest on the
+     - The workload draws 66.7 mW, of which 39.3 mW in the 21 SRAMs, each at its own power on
+       the workload (sign-off of c342800). The specification gives 2 mW per 256-word SRAM and 1 mW
+       per smaller one, 29 mW in all. With their ports gated, the eight single-port SRAMs draw
+       0.63 to 1.92 mW and the correlator's register file 0.94 mW, below their figures, while the
+       twelve delay-line register files draw 2.44 to 2.56 mW. ``ir-workload`` therefore applies
+       46.91 mW to the SRAMs and 74.33 mW in all. The power and the IR drop rest on the
        typical-only SRAM views and on the workload, so both are estimates.
    * - Liberty models
      - functional mode only, no power, no derate or uncertainty, reset ports as data inputs. Path
