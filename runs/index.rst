@@ -135,3 +135,48 @@ estimates.
      - 0
      - 0
      - 15,710 cells, 53.5%; SIGNOFF PASS, release bars PASS, final checks 5 of 5
+   * - :doc:`power_1_1` (SRAM port gates, first two layouts)
+     - d5548f9 + flow
+     - detailed route
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - about 530 router faults at the FFT delay-line pins
+     - layout not closed
+   * - :doc:`power_1_1` (SRAM port gates, macro phase fixed)
+     - 623da7e
+     - sign-off
+     - +20.7 (func SS)
+     - 0
+     - +20.2 (FF)
+     - 0
+     - 0
+     - 78.30 mW; SIGNOFF FAIL on ``clocks`` (69.2 ps slew) and ``record``
+   * - :doc:`power_1_1` (synthesis-inferred register gates on top, not kept)
+     - 623da7e + synthesis setting
+     - sign-off ``power``
+     - +12.1 (flow, func SS)
+     - 0
+     - +20.1 (flow)
+     - 0
+     - 0
+     - 76.87 mW, 12,543 hold buffers
+   * - :doc:`power_1_1` (delay-line gates, slew fixed)
+     - 7f03286 (RTL and flow)
+     - sign-off
+     - +18.6 (func SS)
+     - 0
+     - +19.6 (FF)
+     - 0
+     - 0
+     - 66.70 mW, IR 1.47% VDD, 1.55% VSS; SIGNOFF FAIL on ``record`` alone
+   * - :doc:`release_1_1` (``make signoff`` and ``--release``, clean clone)
+     - c342800
+     - release sign-off
+     - +18.6 (func SS)
+     - 0
+     - +19.6 (FF)
+     - 0
+     - 0
+     - 15,718 um2 of cells, 53.6%, 66.70 mW; SIGNOFF PASS, final checks 6 of 6
