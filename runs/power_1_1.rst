@@ -51,6 +51,42 @@ of release 1.0 are in ``power_tables_1_0.rst``, those of release 1.1 in ``power_
      - 78.30
      - 66.70
 
+.. list-table:: Workload power by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - 1.0
+     - 1.1
+     - of which SRAM clock pins, 1.0 and 1.1
+   * - IFFT
+     - 27.50
+     - 21.84
+     - 19.55, 14.17
+   * - FFT
+     - 27.25
+     - 21.45
+     - 19.55, 14.16
+   * - reorder buffer
+     - 16.84
+     - 7.02
+     - 11.81, 1.98
+   * - block buffer
+     - 7.69
+     - 5.35
+     - 5.90, 3.54
+   * - coefficient unit
+     - 6.23
+     - 4.55
+     - 3.46, 1.78
+   * - correlator
+     - 2.86
+     - 2.41
+     - 1.27, 0.81
+   * - equalizer multiply, despreader, crossing FIFO, AXI registers, other
+     - 4.21
+     - 4.08
+     - none
+
 Two thirds of release 1.0's power lay in the SRAM clock pins, 1.345 pJ a rising and a falling
 edge. The SRAM table of release 1.0 shows why:
 
