@@ -4,9 +4,9 @@ Design review
 The plan was reviewed twice against the requirements before any RTL was written, by reviewers who
 had no part in it. Each finding below was worked as a concrete case and is kept with its fix and
 the test or run that covers it. Findings R1 to R11 come from the first review and C1 to C4 from the
-second. P1 and P2 come from the review of release 1.0, and their tests were run on release 1.1. Every covering test and run named below was run on the frozen RTL with the clock gate of the
-AXI configuration registers (commit 31d9cc7) and passes, the ``ir`` check of R9 included (2.07% and
-2.04%). The records are in ``runs/``.
+second, and P1 and P2 from the review of release 1.0. Every covering test and check named below
+was run on release 1.1 (commit c342800) and passes, the ``ir`` check of R9 included (1.47% and
+1.55%). The records, those of earlier runs included, are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
