@@ -129,8 +129,9 @@ block buffers runs whenever the block is enabled, though the reorder macros are 
 the cycles and the block buffer's on 60%. The correlator's two ports shared one clock. The twelve
 delay lines ran on the chain enable, which was already gated, and read and wrote on every edge of
 it, though about 30% of those edges (2,365 of 7,741, beyond the 21 kept windows) belonged to the
-three windows that carry the last kept block of each frame out of the chain after it. Registers drew 14.7 mW (FFT 3.5, IFFT 3.5,
-reorder buffer 2.8, coefficient unit 1.2), the clock tree 5.2 mW and other logic 8.3 mW.
+three windows that carry the last kept block of each frame out of the chain after it. Registers
+drew 14.7 mW (FFT 3.5, IFFT 3.5, reorder buffer 2.8, coefficient unit 1.2), the clock tree 5.2 mW
+and other logic 8.3 mW.
 
 Changes
 -------
@@ -159,9 +160,9 @@ stage with the SRAM ports gated it made 254 gates over 2,798 register bits, and 
 78.30 to 76.87 mW, 1.2 mW of it in registers. Hold repair needed 12,543 buffers instead of 11,494,
 the equivalence run would need synthesis hints, and the gates' test enables had to be tied to
 ``scan_en`` after synthesis. For 1.4 mW this was left out. The reorder buffer's unit clock stays on
-while the block is enabled, because its release counters count every core cycle (2.8 mW of
-registers). The multipliers are all behind a unit gate on the chain enable and take registered
-operands, so operand isolation has nothing to hold.
+while the block is enabled, because the egress counts core cycles for its fixed release time (2.8 mW
+of registers). Operand isolation was not tried: the multipliers take registered operands behind
+their units' clock gates, and all logic outside registers and the tree draws 7.8 mW.
 
 Layout
 ------
