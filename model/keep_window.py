@@ -1,3 +1,5 @@
+import re
+
 # Edges count from the unit clock edge that takes in_first, and a window's first word reaches the
 # input register of a delay-line stage on its arrival edge. The line is written from the next edge
 # and read for the last time DELAY + 253 edges after the arrival edge. The gate opens two edges
@@ -64,3 +66,22 @@ def gate_edges(edges, arrival, delay):
             held = start is not None and index + 1 - start <= last
             start = index
     return passed
+
+
+def check_line_edges(output, edges, stages, arrival, delay, pattern, ports, indent=""):
+    """compare the bench's edge counts at both ports of both lanes with the rule, one line a stage"""
+    passed = 0
+    failed = 0
+    counts = []
+    for stage in stages:
+        expected = gate_edges(edges, arrival(stage), delay(stage))
+        found = re.search(pattern.format(stage=stage), output, re.MULTILINE)
+        seen = [int(value) for value in found.groups()] if found else []
+        if seen == [expected] * 4:
+            passed += 1
+        else:
+            print(f"{indent}line {stage} clock edges {seen or 'missing'}, expected {expected} ({ports})")
+            failed += 1
+        counts.append(str(expected))
+    print(f"{indent}line clock edges expected (stages {stages[0]} to {stages[-1]}): {', '.join(counts)}")
+    return passed, failed

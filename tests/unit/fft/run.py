@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 from fft import FFT_WIDTH, check_against_numpy, error_bound, fft512_stream  # noqa: E402
-from keep_window import fft_arrival, fft_delay, gate_edges  # noqa: E402
+from keep_window import check_line_edges, fft_arrival, fft_delay  # noqa: E402
 
 BUILD = ROOT / "build" / "unit" / "fft"
 CASES = ROOT / "tests" / "cases"
@@ -118,22 +118,9 @@ def check_line_clocks(output, lines):
         reset = bool(word >> 26 & 1)
         if reset or word >> 25 & 1:
             edges.append((reset, bool(word >> 27 & 1) and bool(word >> 24 & 1)))
-    passed = 0
-    failed = 0
-    counts = []
-    for stage in (1, 2, 3):
-        expected = gate_edges(edges, fft_arrival(stage), fft_delay(stage))
-        found = re.search(rf"^line {stage} clock edges (\d+) (\d+) (\d+) (\d+)$", output, re.MULTILINE)
-        seen = [int(value) for value in found.groups()] if found else []
-        if seen == [expected] * 4:
-            passed += 1
-        else:
-            print(f"  line {stage} clock edges {seen or 'missing'}, expected {expected}"
-                  " (even read, even write, odd read, odd write)")
-            failed += 1
-        counts.append(str(expected))
-    print(f"  line clock edges expected (stages 1 to 3): {', '.join(counts)}")
-    return passed, failed
+    return check_line_edges(output, edges, (1, 2, 3), fft_arrival, fft_delay,
+                            r"^line {stage} clock edges (\d+) (\d+) (\d+) (\d+)$",
+                            "even read, even write, odd read, odd write", indent="  ")
 
 
 def pack_chip(chip):

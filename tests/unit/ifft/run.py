@@ -16,7 +16,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 import ifft  # noqa: E402
-from keep_window import gate_edges, ifft_arrival, ifft_delay  # noqa: E402
+from keep_window import check_line_edges, ifft_arrival, ifft_delay  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "unit" / "ifft"
@@ -133,22 +133,9 @@ def check_line_clocks(output, stimulus, enable, width):
         if bit:
             word = next(words)
             edges.append((False, bool(word >> (4 * width + 1) & 1) and bool(word >> (4 * width) & 1)))
-    passed = 0
-    failed = 0
-    counts = []
-    for stage in (6, 7, 8):
-        expected = gate_edges(edges, ifft_arrival(stage), ifft_delay(stage))
-        found = re.search(rf"^LINE {stage} (\d+) (\d+) (\d+) (\d+)$", output, re.MULTILINE)
-        seen = [int(value) for value in found.groups()] if found else []
-        if seen == [expected] * 4:
-            passed += 1
-        else:
-            print(f"line {stage} clock edges {seen or 'missing'}, expected {expected}"
-                  " (lane 0 read, lane 0 write, lane 1 read, lane 1 write)")
-            failed += 1
-        counts.append(str(expected))
-    print(f"line clock edges expected (stages 6 to 8): {', '.join(counts)}")
-    return passed, failed
+    return check_line_edges(output, edges, (6, 7, 8), ifft_arrival, ifft_delay,
+                            r"^LINE {stage} (\d+) (\d+) (\d+) (\d+)$",
+                            "lane 0 read, lane 0 write, lane 1 read, lane 1 write")
 
 
 def package_copy(width, directory):
