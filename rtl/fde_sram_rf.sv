@@ -18,7 +18,6 @@ module fde_sram_rf #(
 
   // port clocks on accesses only
   // Each enable comes from a register, so a gate passes exactly the edges on which its port reads or writes.
-  // Delay lines that access both ports on every edge of their unit clock take that clock directly.
   logic read_clk;
   logic write_clk;
 
