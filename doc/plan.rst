@@ -152,7 +152,9 @@ Each SRAM port is clocked only on the edges that it uses. The wrapper puts a clo
 every macro clock pin, enabled by the registered chip enable of a single-port macro or by the
 registered read or write enable of a register file, so an edge with the enable low, which leaves
 the macro unchanged, never reaches it. The FFT and IFFT delay lines read and write on every edge
-of their unit clock, and their gates open only while a kept window needs the line (next section).
+that their gate passes, and the gate opens only while a kept window needs the line (next section).
+Their read and write enables are one signal, so one gate (``SHARED_GATE``) clocks both ports of
+each of these twelve macros.
 
 Number formats and scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -118,8 +118,20 @@ puts "clock tree: [llength $::sram_clock_pins] sram clock pins joined"
 # its registers. Where that level is the output of a unit's clock gate, the port's gate goes beside that gate
 # instead: the few registers there keep their short clock wire, which reached 69 ps of slew with the port's
 # gate at the macro.
+# A delay line's gate clocks both ports of its macro, 50 fF of clock pins, which took an ICGx2 to about 420 ps
+# of slew at the slow corner against the 320 ps limit. Those gates are therefore ICGx4.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach entry $::sram_gates {
   lassign $entry gate iterm root
+  set macro_pins 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      incr macro_pins
+    }
+  }
+  if {$macro_pins > 1} {
+    $gate swapMaster $strong_gate
+  }
   set feed [leaf_feed $root $iterm]
   if {$feed eq ""} {
     set feed $root

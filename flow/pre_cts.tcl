@@ -42,6 +42,10 @@ foreach inst [[ord::get_db_block] getInsts] {
       $iterm disconnect
       continue
     }
+    # a delay line's one gate clocks both of its ports
+    if {[lsearch -exact -index 0 $::sram_gates $gate] >= 0} {
+      continue
+    }
     set clock_pin [$gate findITerm CLK]
     lappend ::sram_gates [list $gate $iterm [$clock_pin getNet]]
     $clock_pin disconnect

@@ -39,7 +39,8 @@ module fde_fft_delay_ram
 
   fde_sram_rf #(
     .DEPTH(DEPTH),
-    .WIDTH(MACRO_WIDTH)
+    .WIDTH(MACRO_WIDTH),
+    .SHARED_GATE(1'b1)
   ) u_ram (
     .clk         (clk),
     .test_enable (test_enable),

@@ -36,7 +36,8 @@ module fde_ifft_delay_ram #(
 
   fde_sram_rf #(
     .DEPTH(DEPTH),
-    .WIDTH(MACRO_WIDTH)
+    .WIDTH(MACRO_WIDTH),
+    .SHARED_GATE(1'b1)
   ) u_macro (
     .clk         (clk),
     .test_enable (test_enable),

@@ -2,7 +2,7 @@ module fde_sram_rf #(
   parameter int DEPTH = 128,
   parameter int WIDTH = 64,
   parameter int ADDR_WIDTH = $clog2(DEPTH),
-  parameter bit GATED = 1'b1
+  parameter bit SHARED_GATE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  test_enable,
@@ -18,10 +18,20 @@ module fde_sram_rf #(
 
   // port clocks on accesses only
   // Each enable comes from a register, so a gate passes exactly the edges on which its port reads or writes.
+  // The delay lines read and write on the same edges, so one gate on the read enable clocks both ports.
   logic read_clk;
   logic write_clk;
 
-  if (GATED) begin : g_gates
+  if (SHARED_GATE) begin : g_shared_gate
+    fde_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (read_enable),
+      .test_enable(test_enable),
+      .gated_clk  (read_clk)
+    );
+
+    assign write_clk = read_clk;
+  end else begin : g_port_gates
     fde_clock_gate u_read_gate (
       .clk        (clk),
       .enable     (read_enable),
@@ -35,9 +45,6 @@ module fde_sram_rf #(
       .test_enable(test_enable),
       .gated_clk  (write_clk)
     );
-  end else begin : g_direct
-    assign read_clk = clk;
-    assign write_clk = clk;
   end
 
   generate

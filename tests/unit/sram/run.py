@@ -12,11 +12,14 @@ BUILD = ROOT / "build" / "unit" / "sram"
 RTL = Path(os.environ.get("FDE_RTL", ROOT / "rtl"))
 BENCH = Path(__file__).resolve().parent / "tb_sram.sv"
 INSTANCES = [
-    ("sp32", 256, 32, False),
-    ("sp64", 256, 64, False),
-    ("rf128x64", 128, 64, True),
-    ("rf64x64", 64, 64, True),
-    ("rf32x46", 32, 46, True),
+    ("sp32", 256, 32, "sp"),
+    ("sp64", 256, 64, "sp"),
+    ("rf128x64", 128, 64, "rf"),
+    ("rf64x64", 64, 64, "rf"),
+    ("rf32x46", 32, 46, "rf"),
+    ("rf128x64_shared", 128, 64, "shared"),
+    ("rf64x64_shared", 64, 64, "shared"),
+    ("rf32x46_shared", 32, 46, "shared"),
 ]
 TAIL_CYCLES = 4
 MIN_READS = 100
@@ -47,11 +50,12 @@ def test_enable_pattern(generator, case, count):
     return pattern
 
 
-def traffic(generator, case, depth, width, two_port, count):
+def traffic(generator, case, depth, width, kind, count):
     # idle cycles carry random addresses and data with both enables low
     def idle():
         return (0, 0, generator.randrange(depth), generator.randrange(depth), generator.getrandbits(width))
 
+    two_port = kind != "sp"
     accesses = []
     written = []
     while len(accesses) < count:
@@ -59,7 +63,9 @@ def traffic(generator, case, depth, width, two_port, count):
             accesses += [idle() for _ in range(generator.randint(1, case["idle_max"]))]
         write_base = generator.randrange(depth)
         for step in range(generator.randint(1, case["burst_max"])):
-            if two_port:
+            if kind == "shared":
+                read = write = True
+            elif two_port:
                 read = generator.random() < case["read_probability"]
                 write = generator.random() < case["write_probability"]
                 if not (read or write):
@@ -109,8 +115,8 @@ def check_case(path, binary):
     count = case["cycles"]
     enable = test_enable_pattern(generator, case, count) + [0] * TAIL_CYCLES
     (folder / "test_enable.hex").write_text("".join(f"{bit}\n" for bit in enable))
-    for name, depth, width, two_port in INSTANCES:
-        accesses = traffic(generator, case, depth, width, two_port, count)
+    for name, depth, width, kind in INSTANCES:
+        accesses = traffic(generator, case, depth, width, kind, count)
         (folder / f"{name}.hex").write_text("".join(f"{pack(access):021x}\n" for access in accesses))
 
     try:
@@ -128,7 +134,7 @@ def check_case(path, binary):
         print((result.stdout + result.stderr).strip()[-2000:])
 
     passed = failed = 0
-    for name, depth, width, two_port in INSTANCES:
+    for name, depth, width, kind in INSTANCES:
         counts = results.get(name)
         problems = []
         if counts is None:
@@ -140,15 +146,20 @@ def check_case(path, binary):
                 problems.append(f"only {counts['reads']} reads compared")
             if counts["holds"] == 0:
                 problems.append("no held output compared")
-            if two_port and case["same_address_probability"] > 0 and counts["same"] == 0:
+            if kind != "sp" and case["same_address_probability"] > 0 and counts["same"] == 0:
                 problems.append("no same-address read and write compared")
+            for port in ("read", "write"):
+                if counts[f"{port}_edges"] != counts[f"expected_{port}_edges"]:
+                    problems.append(f"{counts[f'{port}_edges']} {port} clock edges, "
+                                    f"expected {counts[f'expected_{port}_edges']}")
         if counts is None:
             summary = "nothing compared"
-        elif two_port:
-            summary = (f"{counts['reads']} reads ({counts['same']} beside a write to the same address), "
-                       f"{counts['holds']} holds")
         else:
-            summary = f"{counts['reads']} reads, {counts['holds']} holds"
+            summary = f"{counts['reads']} reads"
+            if kind != "sp":
+                summary += f" ({counts['same']} beside a write to the same address)"
+            summary += (f", {counts['holds']} holds, {counts['read_edges']} read and {counts['write_edges']} "
+                        "write clock edges")
         ok = result.returncode == 0 and not problems
         print(f"{path.stem} {name}: {summary}, {sum(enable)} test_enable cycles, "
               f"{'pass' if ok else 'FAIL ' + ', '.join(problems or ['simulation error'])}")
