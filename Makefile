@@ -5,6 +5,7 @@ SIGNOFF_CONFIG = signoff/pirita_fde.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC = constraints/pirita_fde_func.sdc
 CROSSING_SDC = constraints/pirita_fde_crossings.sdc
+PIN_TABLE = flow/pins.csv
 
 # content digests
 # Rules depend on $(call digest,name,files), or $(call digest,file), instead of on the sources, because a new
@@ -48,6 +49,7 @@ early: $(FLOW_RESULTS)/3_place.def
 
 checks: $(FLOW_RESULTS)/3_place.def placement-check
 	python3 flow/check_layers.py $(PLATFORM_DIR) --config flow/config.mk --def $<
+	python3 flow/check_pins.py $(PIN_TABLE) --def $<
 	python3 flow/bump_sources.py $< --check $(SIGNOFF_CONFIG)
 
 # continuous integration: a clean build, every step runs, and the summary counts them
@@ -132,7 +134,7 @@ VIEW_FILES = $(VIEWS_DIR)/pirita_fde.gds $(VIEWS_DIR)/pirita_fde.lef $(VIEWS_DIR
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/pirita_fde_boundary_$(mode).sdc) \
   $(VIEWS_DIR)/sdc/pirita_fde_crossings.sdc $(VIEWS_DIR)/sdc/pirita_fde_reference_pins.sdc \
   $(addprefix $(VIEWS_DIR)/platform/,$(DERIVED_FILES) derive_platform.py) $(VIEWS_DIR)/scan/chains.txt
-VIEW_CHECKS = $(VIEWS_REPORTS)/layer_check.txt $(VIEWS_REPORTS)/abstract_read.txt \
+VIEW_CHECKS = $(VIEWS_REPORTS)/layer_check.txt $(VIEWS_REPORTS)/pin_check.txt $(VIEWS_REPORTS)/abstract_read.txt \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/model_check_$(corner).txt) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_REPORTS)/boundary_$(mode).txt)
 
@@ -218,6 +220,12 @@ $(VIEWS_REPORTS)/layer_check.txt: $(VIEWS_DIR)/pirita_fde.gds $(VIEWS_DIR)/pirit
   $(call digest,flow/check_layers.py) $(PLATFORM_STAMP)
 	mkdir -p $(@D)
 	$(call view_timer,layer check) python3 flow/check_layers.py $(PLATFORM_DIR) --gds $< --lef $(word 2,$^) > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+# signal pins of the abstract at the places of the pin table
+$(VIEWS_REPORTS)/pin_check.txt: $(VIEWS_DIR)/pirita_fde.lef $(call digest,pin-check,flow/check_pins.py $(PIN_TABLE))
+	mkdir -p $(@D)
+	$(call view_timer,pin check) python3 flow/check_pins.py $(PIN_TABLE) --lef $< > $@.new; \
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 # pin table of the integration notes, from the abstract

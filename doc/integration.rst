@@ -90,6 +90,10 @@ The AXI pins lie within 40 um of the middle of the north edge, inside the 45 um 
 ``axi_middle``, and ``clk_core`` enters 0.96 um east of the middle of the south edge (abstract of
 ``make views`` on c342800).
 
+From release 1.2 every signal pin is placed from the committed table ``flow/pins.csv`` at its place
+in release 1.1 and stays there when the netlist or the placement changes. ``make views`` compares
+each pin of the built abstract with that table to the nanometre and fails on any pin that has moved.
+
 Supply
 ------
 

@@ -33,12 +33,15 @@ export IO_PLACER_V = M5
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
-export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pin_place.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 # placement
+# The signal pins are placed from flow/pins.csv just before the flow's pin placer, which then finds none to
+# place. Placed at the floorplan, they would make the flow skip the first global placement, which scan
+# stitching needs.
 export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # clock tree

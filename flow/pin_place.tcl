@@ -1,24 +1,41 @@
-# pins by interface edge
-# West and east pins lie on M4, north and south pins on M5, as the flow's pin layers give them.
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_name $port }
+# signal pins at the places of the pin table
+# Every pin is placed before the flow's pin placer runs, so that it has none left to move. A port without a row,
+# or a row without a port, stops the stage, because the placer would otherwise put that pin anywhere.
+set table [file join [file dirname [info script]] pins.csv]
+set file [open $table]
+set rows [lrange [split [string trim [read $file]] "\n"] 2 end]
+close $file
+
+set places [dict create]
+foreach row $rows {
+  set fields [split $row ,]
+  if {[llength $fields] != 7 || [dict exists $places [lindex $fields 0]]} {
+    error "pin table $table: cannot read the row $row"
+  }
+  dict set places [lindex $fields 0] [lrange $fields 2 end]
 }
 
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+# ports against rows
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set missing [lsort [lmap port $ports { if {[dict exists $places $port]} continue; set port }]]
+set extra [lsort [lmap name [dict keys $places] { if {$name in $ports} continue; set name }]]
+if {[llength $missing] || [llength $extra]} {
+  error "pin table $table: ports without a row: [llength $missing] ([join $missing {, }]),\
+    rows without a port: [llength $extra] ([join $extra {, }])"
+}
 
-# west: afe samples
-set_io_pin_constraint -pin_names [port_names {afe_* clk_afe rst_afe_n}] -region left:*
-
-# east: soft bits
-set_io_pin_constraint -pin_names [port_names {sb_*}] -region right:*
-
-# north: axi4-lite, in the middle above the register block
-set axi_span 40
-set_io_pin_constraint -pin_names [port_names {s_axi_* clk_axi rst_axi_n}] \
-  -region top:[expr {$middle - $axi_span}]-[expr {$middle + $axi_span}]
-
-# south: core clock in the middle, for the trunk along the centre line, then reset and scan
-set_io_pin_constraint -pin_names [port_names {clk_core}] -region bottom:[expr {$middle - 1}]-[expr {$middle + 1}]
-set_io_pin_constraint -pin_names [port_names {rst_core_n scan_en scan_mode scan_in* scan_out*}] -region bottom:*
+# place every pin
+# Centre and size are rounded back to short decimals, so that no floating-point residue moves a rectangle by a
+# nanometre on its way to database units.
+dict for {name place} $places {
+  lassign $place layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [format %.4f [expr {($x0 + $x1) / 2}]] [format %.4f [expr {($y0 + $y1) / 2}]]] \
+    -pin_size [list [format %.3f [expr {$x1 - $x0}]] [format %.3f [expr {$y1 - $y0}]]]
+}
+puts "pin table: [dict size $places] pins placed from $table"
