@@ -52,7 +52,7 @@ FLOW_REPORT_SCRIPTS = eco.tcl final_timing.tcl report_timing.tcl check_placement
 FLOW_STAGE_SCRIPTS = $(filter-out $(addprefix flow/,$(FLOW_REPORT_SCRIPTS)),$(wildcard flow/*.tcl))
 
 $(FLOW_RESULTS)/netlist.stamp: $(SYNTH_NETLIST) $(call digest,layout,$(FUNC_SDC) $(CROSSING_SDC) flow/config.mk \
-  $(FLOW_STAGE_SCRIPTS) tools/flow.mk tools/post_detail_route.tcl)
+  $(FLOW_STAGE_SCRIPTS) $(PIN_TABLE) tools/flow.mk tools/post_detail_route.tcl)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[1-6]_*
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -101,7 +101,8 @@ ir-study: flow-3_place
 
 # clock tree, routing and finish
 # The finish stage writes the final database, DEF and netlist, and merges the GDS with the derived platform's
-# cells. The flow prints the run time of every stage at its end.
+# cells. The flow prints the run time of every stage at its end. The merge dates the library and every cell with
+# the time of the run, so those dates are set to 1970-01-01, and two builds of one commit give the same GDS.
 .PHONY: cts route gds routed-timing
 cts: flow-4_cts
 
@@ -109,6 +110,7 @@ route: flow-5_route
 
 gds: eco
 	$(ORFS) finish
+	python3 flow/gds_dates.py $(FLOW_RESULTS)/6_final.gds
 
 # ECO on the routed database
 # flow/eco.tcl reads the filled, routed design with its extracted wires and repairs what remains of setup, hold,
