@@ -236,6 +236,17 @@ pin-table: $(VIEWS_DIR)/pirita_fde.lef
 
 include tools/views.mk
 
+# hand-off views kept in the repository
+# The abstract and the timing models of a release are committed in views/, where chip integration takes them,
+# and the sign-off's rebuilt check compares them with those that make views has just written.
+COMMITTED_VIEWS = views/pirita_fde.lef $(foreach corner,$(VIEWS_CORNERS),views/liberty/pirita_fde_$(corner).lib)
+
+.PHONY: commit-views
+commit-views: $(VIEWS_DIR)/pirita_fde.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/liberty/pirita_fde_$(corner).lib)
+	mkdir -p views/liberty
+	$(foreach view,$(COMMITTED_VIEWS),cp $(VIEWS_DIR)/$(patsubst views/%,%,$(view)) $(view);)
+	sha256sum $(COMMITTED_VIEWS)
+
 # workload power by unit and kind, and each SRAM's accesses against its clock edges, from the sign-off's power
 # table and a run of the workload on the RTL
 POWER_TABLES ?= runs/power_tables_1_1.rst
