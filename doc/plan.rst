@@ -429,7 +429,70 @@ faces the logic that uses it, with 9 um of channel on the pin side and a 1 um ha
 are cut out of these keep-outs. Up to the equalizer multiply the macros stand at the east end of
 their region facing west, and the IFFT and the reorder buffer are mirrored. Pins are on M4 on the
 west and east edges and on M5 on the north and south edges. The AXI pins lie within 40 um of the
-middle of the north edge, and ``clk_core`` enters at the middle of the south edge.
+middle of the north edge, and ``clk_core`` enters at the middle of the south edge. From release 1.2
+every signal pin is placed from ``flow/pins.csv`` at its place in release 1.1, so that the pins stay
+fixed for later changes of the logic.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 is the base for changes in metal only, so 48 clusters of spare cells are placed once
+global placement has spread the logic (``flow/spare_cells.tcl``). A cluster holds what a small
+change needs: a datapath stage one bit wider, a comparator, a counter, or a control bit with its
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a cluster
+     - count
+     - use
+   * - ``INVx2``, ``BUFx2``
+     - 4, 3
+     - inversions, a select's complement, fanout and short delays
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3, 3
+     - decodes and gating terms
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - compare and enable terms
+   * - ``AO22x1``
+     - 2
+     - a two-input multiplexer with an inverter on its select (the library has no mux cell)
+   * - ``XOR2x1``, ``XNOR2x1``, ``MAJx2``
+     - 2, 2, 1
+     - a sum and a carry bit of an adder or counter, equality compares
+   * - ``SDFHx1``
+     - 3
+     - registers, scan flops like every register of the block
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - new constants
+
+Gates are LVT, because a late change usually lands on a path that is already tight, and the flops
+are RVT like the block's registers. Each cluster has five more ``TIELOx1`` cells that hold its
+spares' inputs low, at most 16 inputs each, and every spare output is left open, so a change
+disconnects an input from its tie net and joins it to the new logic in metal alone. The 48 clusters
+hold 1,584 spare cells and 240 tie cells in 217 um\ :sup:`2`, 1.4% of the block's other cell area.
+That is enough for a change of a few bits in any unit, and a cluster lies at most about 18 um from
+every cell.
+
+The core is cut into tiles of about 12.5 um. Each unit first gets a cluster in the tile that holds
+most of its cells, and the despreader at the east egress and the AXI registers get a second. The
+rest go to the tiles with the most cell area that lie at least 25 um from every cluster so far, so
+clusters stand over every unit and closer together where the logic is dense. A cluster stands on
+the placed cell nearest to its tile's centre of cell area, so it never lands in a macro channel or
+keep-out, where the rows are cut out. Clusters are numbered west to east, and each cell is named
+``spare_NN_KIND_I`` (``spare_45_flop_0``, ``spare_45_tie_2``), so that an ECO script finds the spares
+nearest to a location by query.
+
+The gates and tie nets are marked dont_touch when they are placed, so repair and resizing leave
+them alone. A spare flop takes the clock net of the register nearest to its cluster, which before
+the tree is built is that unit's gated clock or its domain's root, so the tree builder hangs it on
+the branch of its neighbours and a change does not need a new branch of the tree. It is marked
+dont_touch once the tree is built, because the tree builder stops at a dont_touch sink. Its D, SI
+and SE inputs are tied low and it is on no scan chain. A change that uses it can join it to the
+nearest chain in metal (SI from a neighbour's QN, SE from the local ``scan_en`` net).
 
 Power grid and IR drop
 ----------------------

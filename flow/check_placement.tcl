@@ -308,9 +308,16 @@ proc scan_port {net} {
   return ""
 }
 
+# spare flops stay off the chains until a change needs them
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -350,7 +357,7 @@ foreach bterm [$block getBTerms] {
   puts [format "      chain %-12s %5d flops on %s to %s" [$bterm getName] $length [join $clocks ,] $ended]
 }
 verdict scan_chains [expr {$chain_count == 16 && $on_chains == $scan_flops && ![llength $chain_faults]}] \
-  "$chain_count chains hold $on_chains of $scan_flops scan flops[expr {[llength $chain_faults] ? ", [join [lrange $chain_faults 0 3] {; }]" : ""}]"
+  "$chain_count chains hold $on_chains of $scan_flops scan flops, $spare_flops spare flops off the chains[expr {[llength $chain_faults] ? ", [join [lrange $chain_faults 0 3] {; }]" : ""}]"
 
 puts "$::passed passed, $::failed failed"
 if {$::failed} {

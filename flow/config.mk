@@ -43,6 +43,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
 
 # clock tree
 # Port budgets count from the built tree, so the constraints are read again before repair.

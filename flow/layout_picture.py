@@ -20,6 +20,7 @@ UNITS = [
     ("u_axi_regs", "AXI registers", "#393b79"),
 ]
 OTHER = ("other", "other cells", "#d0d0d0")
+SPARE = ("spare", "spare cells", "#000000")
 MACRO_LABELS = {
     "fakeram7_256x32": "256x32",
     "fakeram_256x64": "256x64",
@@ -240,10 +241,10 @@ def core_box(design, sizes):
 def draw(design, sizes, labels, path, width):
     dbu = design["dbu"]
     picture = Picture(dbu)
-    keys = [OTHER[0]] + [key for key, _, _ in UNITS]
-    codes = dict((key, code) for key, _, code in UNITS + [OTHER])
+    keys = [OTHER[0]] + [key for key, _, _ in UNITS] + [SPARE[0]]
+    codes = dict((key, code) for key, _, code in UNITS + [OTHER, SPARE])
     cells = {key: picture.layer(colour(codes[key]), colour(codes[key])) for key in keys}
-    macros = {key: picture.layer(tint(codes[key]), MACRO_FRAME) for key in keys[1:]}
+    macros = {key: picture.layer(tint(codes[key]), MACRO_FRAME) for key in keys[1:-1]}
     outline = picture.layer(0, 0, 1)
     core = picture.layer(CORE_FRAME, CORE_FRAME, 1)
     pins = picture.layer(0, 0)
@@ -265,6 +266,9 @@ def draw(design, sizes, labels, path, width):
             picture.text(labels_layer, MACRO_LABELS[master], centre.x, centre.y, TEXT_SIZE, db.Trans.R90,
                          db.Text.HAlignCenter)
             counts[unit, "macros"] += 1
+        elif name.startswith(SPARE[0] + "_"):
+            cells[SPARE[0]].insert(box)
+            counts[SPARE[0], "cells"] += 1
         else:
             key = label if label and is_logic(name) else OTHER[0]
             cells[key].insert(box)
@@ -283,6 +287,8 @@ def draw(design, sizes, labels, path, width):
 
     # legend in rows under the die
     entries = [(cells[key], name) for key, name, _ in UNITS + [OTHER]]
+    if counts[SPARE[0], "cells"]:
+        entries.append((cells[SPARE[0]], SPARE[1]))
     entries += [(pins, "pin"), (sram, "SRAM (words x bits)")]
     columns = LEGEND_COLUMNS
     pitch = (x1 - x0) // columns

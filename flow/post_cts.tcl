@@ -150,6 +150,10 @@ foreach entry $::sram_gates {
 }
 puts "clock tree: [llength $::sram_gates] sram clock gates joined"
 
+# spare flops on the built tree
+# They were left free for the tree builder (spare_cells.tcl), and repair leaves them alone from here on.
+set_dont_touch [get_cells spare_*_flop_*]
+
 # constraints on the built tree
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now.
 set ::clock_tree_built 1

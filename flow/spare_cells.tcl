@@ -1,0 +1,254 @@
+# spare cells for metal-only changes
+# Clusters are placed where global placement put the logic. The core is cut into tiles of about 18 um, each
+# unit first gets a cluster in the tile that holds most of its cells, the east egress and the AXI registers
+# get a second, and the rest go to the tiles with the most cell area that lie at least one cluster pitch from
+# every cluster so far. A cluster stands on the placed cell nearest to its tile's centre of cell area, so it
+# never lands in a macro's keep-out, where the rows are cut out.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# the mix of one cluster: name, cell, count
+# Gates are LVT because a late change usually lands on a path that is already tight. The flop is a scan flop,
+# so that a metal change can join it to the nearest chain.
+set ::spare_mix {
+  inv INVx2_ASAP7_75t_L 4
+  buf BUFx2_ASAP7_75t_L 3
+  nand2 NAND2x1_ASAP7_75t_L 3
+  nor2 NOR2x1_ASAP7_75t_L 3
+  aoi21 AOI21x1_ASAP7_75t_L 2
+  oai21 OAI21x1_ASAP7_75t_L 2
+  aoi22 AOI22x1_ASAP7_75t_L 2
+  oai22 OAI22x1_ASAP7_75t_L 2
+  ao22 AO22x1_ASAP7_75t_L 2
+  xor2 XOR2x1_ASAP7_75t_L 2
+  xnor2 XNOR2x1_ASAP7_75t_L 2
+  maj MAJx2_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_R 3
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+}
+set cluster_count 48
+set cluster_pitch 25.0
+set tile_size 12.5
+set tie_fanout 16
+set egress_units {u_despread}
+set axi_units {u_axi_regs}
+
+# cell area by tile and unit
+set columns [expr {int(round(([$core xMax] - [$core xMin]) / double($dbu) / $tile_size))}]
+set rows [expr {int(round(([$core yMax] - [$core yMin]) / double($dbu) / $tile_size))}]
+set tile_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+set tile_height [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+set tiles [dict create]
+set tile_area [dict create]
+set tile_x [dict create]
+set tile_y [dict create]
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $tile_width)))}]
+  set row [expr {min($rows - 1, max(0, int(($y - [$core yMin]) / $tile_height)))}]
+  set tile [list $column $row]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![dict exists $tile_area $tile]} {
+    dict set tile_area $tile 0.0
+    dict set tile_x $tile 0.0
+    dict set tile_y $tile 0.0
+  }
+  if {![dict exists $unit_area $unit $tile]} {
+    dict set unit_area $unit $tile 0.0
+  }
+  dict lappend tiles $tile $inst
+  dict set tile_area $tile [expr {[dict get $tile_area $tile] + $area}]
+  dict set tile_x $tile [expr {[dict get $tile_x $tile] + $area * $x}]
+  dict set tile_y $tile [expr {[dict get $tile_y $tile] + $area * $y}]
+  dict set unit_area $unit $tile [expr {[dict get $unit_area $unit $tile] + $area}]
+}
+
+# the placed cell nearest to a tile's centre of cell area
+proc tile_site {tile} {
+  upvar tiles tiles tile_area tile_area tile_x tile_x tile_y tile_y
+  set area [dict get $tile_area $tile]
+  set x [expr {[dict get $tile_x $tile] / $area}]
+  set y [expr {[dict get $tile_y $tile] / $area}]
+  set best ""
+  set best_distance inf
+  foreach inst [dict get $tiles $tile] {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {hypot($ix - $x, $iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [$best getLocation]
+}
+
+# seeds: each unit's densest tile, then a second one for the egress and the axi registers
+set chosen {}
+set reasons [dict create]
+foreach unit [lsort [dict keys $unit_area]] {
+  if {![string match u_* $unit] || [string match *_reset $unit]} {
+    continue
+  }
+  set ranked [lsort -real -decreasing -stride 2 -index 1 [dict get $unit_area $unit]]
+  set tile [lindex $ranked 0]
+  if {$tile ni $chosen} {
+    lappend chosen $tile
+    dict set reasons $tile $unit
+  }
+  if {$unit in [concat $egress_units $axi_units]} {
+    foreach {tile area} [lrange $ranked 2 end] {
+      if {$tile ni $chosen} {
+        lappend chosen $tile
+        dict set reasons $tile "$unit, second"
+        break
+      }
+    }
+  }
+}
+
+# the rest by cell area, one pitch apart
+proc tile_distance {a b} {
+  upvar tile_width tile_width tile_height tile_height dbu dbu
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {hypot(($ax - $bx) * $tile_width, ($ay - $by) * $tile_height) / $dbu}]
+}
+
+set ranked [lsort -real -decreasing -stride 2 -index 1 $tile_area]
+foreach {tile area} $ranked {
+  if {[llength $chosen] >= $cluster_count} {
+    break
+  }
+  if {$tile in $chosen} {
+    continue
+  }
+  set free 1
+  foreach other $chosen {
+    if {[tile_distance $tile $other] < $cluster_pitch} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lappend chosen $tile
+    dict set reasons $tile "cell area"
+  }
+}
+
+# clusters, numbered west to east
+# Inputs are tied low through the cluster's own tie cells and outputs stay open, so that a change needs metal
+# only. The flops take the clock net of the register nearest to the cluster, which before the tree is built is
+# its unit's gated clock or the domain's root, so the tree builder hangs them on the branch of their
+# neighbours, and a change finds a clock of the right unit beside it. They stay off the scan chains.
+proc nearest_clock {x y} {
+  set best NULL
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {hypot($ix - $x, $iy - $y)}]
+    if {$distance < $best_distance} {
+      set best [$clock getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set sites {}
+foreach tile $chosen {
+  lappend sites [concat [tile_site $tile] [list $tile]]
+}
+set sites [lsort -integer -index 0 $sites]
+set cluster 0
+set spare_count 0
+set spare_area 0.0
+set tie_count 0
+foreach site $sites {
+  lassign $site x y tile
+  set prefix [format "spare_%02d" $cluster]
+  set clock [nearest_clock $x $y]
+  if {$clock eq "NULL"} {
+    error "spare cells: no register near $prefix"
+  }
+
+  set offset 0
+  set lane 0
+  set low NULL
+  set tie_loads $tie_fanout
+  set tie_index 0
+  foreach {kind cell count} $::spare_mix {
+    set master [$db findMaster $cell]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
+      set members [list $inst]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock
+          continue
+        }
+        if {$tie_loads >= $tie_fanout} {
+          set low [odb::dbNet_create $block ${prefix}_low_$tie_index]
+          set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_index]
+          [$tie findITerm L] connect $low
+          lappend members $tie
+          set tie_loads 0
+          incr tie_index
+          incr tie_count
+        }
+        $iterm connect $low
+        incr tie_loads
+      }
+      foreach member $members {
+        set width [[$member getMaster] getWidth]
+        if {$offset + $width > 6 * $dbu} {
+          set offset 0
+          set lane [expr {$lane == 0 ? 1 : ($lane > 0 ? -$lane : 1 - $lane)}]
+        }
+        $member setLocation [expr {$x + $offset}] [expr {$y + $lane * $row_height}]
+        $member setPlacementStatus PLACED
+        set offset [expr {$offset + $width}]
+        set spare_area [expr {$spare_area + $width * [[$member getMaster] getHeight] / double($dbu * $dbu)}]
+      }
+      incr spare_count
+    }
+  }
+  puts [format "spare cells: %s at (%.1f, %.1f) um, %s, flops on %s" $prefix [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [dict get $reasons $tile] [$clock getName]]
+  incr cluster
+}
+global_connect
+
+# repair and resizing leave the spares alone
+# The flops stay free until the tree is built (post_cts.tcl), since the tree builder stops at a dont_touch sink.
+foreach inst [get_cells spare_*] {
+  if {![string match "*_flop_*" [get_name $inst]]} {
+    set_dont_touch $inst
+  }
+}
+set_dont_touch [get_nets spare_*_low_*]
+puts [format "spare cells: %d clusters, %d spare cells and %d tie cells, %.1f um2" $cluster $spare_count $tie_count \
+  $spare_area]
