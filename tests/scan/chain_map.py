@@ -136,7 +136,9 @@ def trace(netlist):
     faults = []
     chains = []
     on_chain = set()
-    scan_flops = [n for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"])]
+    # spare flops stay off the chains until a change needs them
+    scan_flops = [n for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"]) and not n.startswith("spare_")]
+    spare_flops = sum(1 for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"]) and n.startswith("spare_"))
     for chain in range(CHAINS):
         net = "scan_in[%d]" % chain
         flops = []
@@ -173,7 +175,7 @@ def trace(netlist):
     off_chain = sorted(set(scan_flops) - on_chain)
     if off_chain:
         faults.append("%d scan flops on no chain, such as %s" % (len(off_chain), off_chain[0]))
-    return chains, faults, len(scan_flops)
+    return chains, faults, len(scan_flops), spare_flops
 
 
 def main():
@@ -184,7 +186,7 @@ def main():
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.cells)
-    chains, faults, scan_flops = trace(netlist)
+    chains, faults, scan_flops, spare_flops = trace(netlist)
 
     # map for the shift bench: length, inversion and the clock of most of the chain's flops
     words = []
@@ -199,8 +201,8 @@ def main():
     for fault in faults:
         print("fault: " + fault)
     total = sum(chain["length"] for chain in chains)
-    print("chain trace: %s, %d chains hold %d of %d scan flops" % (
-        "FAIL" if faults else "PASS", len(chains), total, scan_flops))
+    print("chain trace: %s, %d chains hold %d of %d scan flops, %d spare flops off the chains" % (
+        "FAIL" if faults else "PASS", len(chains), total, scan_flops, spare_flops))
     sys.exit(1 if faults else 0)
 
 
