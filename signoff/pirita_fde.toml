@@ -11,6 +11,15 @@ synth = "build/synth/pirita_fde.v"
 def = "$flow/results/asap7/pirita_fde/base/6_final.def"
 gds = "$flow/results/asap7/pirita_fde/base/6_final.gds"
 
+# hand-off views committed with the release, against those just written by make views
+[[rebuilt]]
+committed = "views/pirita_fde.lef"
+built = "build/views/pirita_fde.lef"
+
+[[rebuilt]]
+committed = "views/liberty/*.lib"
+built = "build/views/liberty/*.lib"
+
 # the seven-layer technology that the build derives from the kit
 [platform]
 lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_7m/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7_7m/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
