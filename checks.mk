@@ -67,7 +67,7 @@ layer-check:
 	  $(addprefix --gds ,$(CHECK_GDS)) $(addprefix --lef ,$(wildcard $(FLOW_RESULTS)/*.lef))
 
 # all checks, each run to its end
-FINAL_CHECKS = layout-checks layer-check clock-slew scan-shift gate-latency ir-workload
+FINAL_CHECKS = placement-check layout-checks layer-check clock-slew scan-shift gate-latency ir-workload
 
 final-checks:
 	@passed=0; failed=0; \

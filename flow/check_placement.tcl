@@ -48,10 +48,24 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# The 52% target is measured after placement, so a routed database, which holds the tree, the repair buffers
+# and the fill, only reports its figure.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-  [format "%.1f%% of %.0f um2 (cells, taps and macros), target 52%%" $utilization $core_area]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts [format "INFO  utilization: %.1f%% of %.0f um2 (cells, taps and macros) after routing, target 52%% after placement" \
+    $utilization $core_area]
+} else {
+  verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
+    [format "%.1f%% of %.0f um2 (cells, taps and macros), target 52%%" $utilization $core_area]
+}
 
 # threshold voltage share
 # Taps and fill have no logic function and are left out of the count.
