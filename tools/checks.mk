@@ -9,7 +9,7 @@ $(CHECK_NETLIST): $(CHECK_DB)
 layout-checks: $(CHECK_DB)
 	mkdir -p $(CHECK_DIR)
 	CHECK_DB=$< $(LAYPNR) -exit flow/check_placement.tcl > $(CHECK_DIR)/layout.log 2>&1; status=$$?; \
-	grep "^PASS\|^FAIL\|passed,\|Error" $(CHECK_DIR)/layout.log; exit $$status
+	grep "^PASS\|^FAIL\|^INFO\|passed,\|Error" $(CHECK_DIR)/layout.log; exit $$status
 
 # Clock-path slew applies only where a mode's constraints limit it. Each corner runs in a session of its own.
 clock-slew: $(CHECK_DB)
