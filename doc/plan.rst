@@ -474,8 +474,9 @@ are RVT like the block's registers. Each cluster has five more ``TIELOx1`` cells
 spares' inputs low, at most 16 inputs each, and every spare output is left open, so a change
 disconnects an input from its tie net and joins it to the new logic in metal alone. The 48 clusters
 hold 1,584 spare cells and 240 tie cells in 217 um\ :sup:`2`, 1.4% of the block's other cell area.
-That is enough for a change of a few bits in any unit, and a cluster lies at most about 18 um from
-every cell.
+That is enough for a change of a few bits in any unit. In the routed layout of release 1.2, 95% of
+the other cells lie within 17 um of a cluster's centre and every one within 34 um, and the cells of
+a cluster lie within 15 um of its centre.
 
 The core is cut into tiles of about 12.5 um. Each unit first gets a cluster in the tile that holds
 most of its cells, and the despreader at the east egress and the AXI registers get a second. The
