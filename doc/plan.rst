@@ -488,9 +488,12 @@ keep-out, where the rows are cut out. Clusters are numbered west to east, and ea
 nearest to a location by query.
 
 The gates and tie nets are marked dont_touch when they are placed, so repair and resizing leave
-them alone. A spare flop takes the clock net of the register nearest to its cluster, which before
-the tree is built is that unit's gated clock or its domain's root, so the tree builder hangs it on
-the branch of its neighbours and a change does not need a new branch of the tree. It is marked
+them alone. A spare flop takes the clock net of the register nearest to its cluster, of the
+cluster's own unit where it was placed for one, which before the tree is built is that unit's gated
+clock or its domain's root. The tree builder then hangs it on the branch of its neighbours, and a
+change does not need a new branch of the tree. The AXI registers' two clusters take the clock of
+the nearest ``clk_axi`` register, one the gated clock of the configuration registers and one the
+``clk_axi`` root, and the despreader's two clusters the ``clk_core`` root of its registers. It is marked
 dont_touch once the tree is built, because the tree builder stops at a dont_touch sink. Its D, SI
 and SE inputs are tied low and it is on no scan chain. A change that uses it can join it to the
 nearest chain in metal (SI from a neighbour's QN, SE from the local ``scan_en`` net).

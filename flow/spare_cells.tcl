@@ -148,10 +148,27 @@ foreach {tile area} $ranked {
 
 # clusters, numbered west to east
 # Inputs are tied low through the cluster's own tie cells and outputs stay open, so that a change needs metal
-# only. The flops take the clock net of the register nearest to the cluster, which before the tree is built is
-# its unit's gated clock or the domain's root, so the tree builder hangs them on the branch of their
-# neighbours, and a change finds a clock of the right unit beside it. They stay off the scan chains.
-proc nearest_clock {x y} {
+# only. The flops take the clock net of the nearest register, of the cluster's own unit where it was placed
+# for one, which before the tree is built is that unit's gated clock or its domain's root. The tree builder
+# then hangs them on the branch of their neighbours, and a change finds a clock of the right unit beside it.
+# The AXI registers' clusters take a clk_axi register's clock, since the nearest ones are the core side's
+# copies. The flops stay off the scan chains.
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm CLK]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [clock_root [$input getNet]]
+      }
+    }
+  }
+  return ""
+}
+
+proc nearest_clock {x y unit root} {
   set best NULL
   set best_distance inf
   foreach inst [[ord::get_db_block] getInsts] {
@@ -159,8 +176,14 @@ proc nearest_clock {x y} {
     if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
+    if {$unit ne "" && ![string match $unit.* [$inst getName]]} {
+      continue
+    }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    if {$root ne "" && [clock_root [$clock getNet]] ne $root} {
       continue
     }
     lassign [$inst getLocation] ix iy
@@ -171,6 +194,18 @@ proc nearest_clock {x y} {
     }
   }
   return $best
+}
+
+proc clock_source {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
 }
 
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
@@ -187,7 +222,12 @@ set tie_count 0
 foreach site $sites {
   lassign $site x y tile
   set prefix [format "spare_%02d" $cluster]
-  set clock [nearest_clock $x $y]
+  set unit [lindex [split [dict get $reasons $tile] ,] 0]
+  if {![string match u_* $unit]} {
+    set unit ""
+  }
+  set root [expr {$unit in $axi_units ? "clk_axi" : ""}]
+  set clock [nearest_clock $x $y $unit $root]
   if {$clock eq "NULL"} {
     error "spare cells: no register near $prefix"
   }
@@ -237,7 +277,7 @@ foreach site $sites {
     }
   }
   puts [format "spare cells: %s at (%.1f, %.1f) um, %s, flops on %s" $prefix [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}] [dict get $reasons $tile] [$clock getName]]
+    [expr {$y / double($dbu)}] [dict get $reasons $tile] [clock_source $clock]]
   incr cluster
 }
 global_connect
