@@ -236,6 +236,13 @@ pin-table: $(VIEWS_DIR)/pirita_fde.lef
 
 include tools/views.mk
 
+# spare cluster table of the integration notes, from the log of the global placement stage
+SPARE_TABLE_SOURCE =
+
+.PHONY: spare-table
+spare-table:
+	python3 flow/spare_table.py $(FLOW_LOGS)/3_3_place_gp.log -o doc/integration_spares.rst --source "$(SPARE_TABLE_SOURCE)"
+
 # hand-off views kept in the repository
 # The abstract and the timing models of a release are committed in views/, where chip integration takes them,
 # and the sign-off's rebuilt check compares them with those that make views has just written.
