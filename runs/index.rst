@@ -180,3 +180,40 @@ estimates.
      - 0
      - 0
      - 15,718 um2 of cells, 53.6%, 66.70 mW; SIGNOFF PASS, final checks 6 of 6
+   * - :doc:`spares_1_2` (spare flops on the ``clk_core`` root)
+     - a22df77 + spares
+     - sign-off
+     - +19.7 (func SS)
+     - 0
+     - +19.6 (FF)
+     - 0
+     - 0
+     - 16,138 um2 of cells, 54.6%, 67.34 mW; SIGNOFF FAIL on ``rebuilt`` (views stopped at the chain
+       trace) and ``record``
+   * - :doc:`spares_1_2` (spare flops on their neighbours' clock)
+     - 2b5cf76
+     - sign-off ``power``
+     - +9.6 (flow, func SS)
+     - 0
+     - +20.1 (flow)
+     - 0
+     - 0
+     - 66.97 mW
+   * - :doc:`spares_1_2` (no spare cells, for the buffer count)
+     - 2b5cf76 without the spare hook
+     - GDS
+     - +9.4 (flow, func SS)
+     - 0
+     - +20.3 (flow)
+     - 0
+     - 0
+     - 5,265 rebuffers and 15,275 hold buffers (release 1.1: 3,058 and 15,061)
+   * - :doc:`spares_1_2` (release 1.2, ``make signoff`` and ``--release``, clean clone)
+     - eb0d80c
+     - release sign-off
+     - +19.8 (func SS)
+     - 0
+     - +19.9 (FF)
+     - 0
+     - 0
+     - 16,074 um2 of cells, 54.4%, 66.83 mW; SIGNOFF PASS with ``rebuilt``, release bars PASS, final checks 7 of 7

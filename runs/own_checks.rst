@@ -278,6 +278,37 @@ by the table are ``FIXED`` in the DEF. The DEF reader turns pin shapes by their 
 was tried on edited copies with ``S``, ``E`` and ``FW`` pins. The routed layout and the views of
 release 1.2 were not built, so the check has not yet read an abstract of this change.
 
+Release 1.2 changes
+-------------------
+
+Release 1.2 (eb0d80c) changed four of the project's own scripts. Each figure below is from
+``make signoff`` on eb0d80c unless another run is named.
+
+The layout check judged its utilization band (52% within 2 points) on the routed database as well
+as on the placed one. The target is measured after placement, and the routed release 1.2 reads
+54.5% (54.4% in the release build), 0.5 points of it spare cells. On a routed database the check
+now prints the figure as an ``INFO`` line, and the final checks run the placement check on the
+placed database of the same build first (``placement-check``, 51.2%), so that the band is still
+judged in every ``make signoff``::
+
+  PASS  utilization: 51.2% of 41264 um2 (cells, taps and macros), target 52%
+  INFO  utilization: 54.4% of 41264 um2 (cells, taps and macros) after routing, target 52% after placement
+
+The chain trace (``tests/scan/chain_map.py``) and the layout check's chain count took the 144
+spare flops for scan flops on no chain, and the trace failed the first routed netlist with spares
+(``fault: 144 scan flops on no chain, such as spare_00_flop_0``). Both leave ``spare_*`` flops out of
+the flops that must lie on a chain and print their number. Any other flop off a chain still fails
+the trace: on a copy of release 1.2's routed netlist with the SI pin of one flop of chain 14 tied
+low it reads::
+
+  fault: chain 14: after 162 flops the scan path reaches nothing
+  fault: 294 scan flops on no chain, such as \u_afe_fifo.overflow_toggle$_SDFFE_PP0P_
+  chain trace: FAIL, 16 chains hold 18377 of 18671 scan flops, 144 spare flops off the chains
+
+``flow/gds_dates.py`` sets the dates of the merged GDS. It stops with an error on a GDS cut to its
+first 1,000 bytes (``ends without ENDLIB``). ``flow/spare_distance.py`` and ``flow/spare_table.py``
+stop on the routed DEF and the placement log of release 1.1, which hold no spare cells.
+
 Notes and gaps
 --------------
 

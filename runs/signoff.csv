@@ -2,16 +2,16 @@ name,figure,value
 pirita_fde,bench_block_cycles,256
 pirita_fde,bench_latency_cycles,1128
 pirita_fde,bench_latency_spread_cycles,1
-pirita_fde,cell_area_um2,15718.2
+pirita_fde,cell_area_um2,16073.8
 pirita_fde,core_area_um2,41264.3
 pirita_fde,die_area_um2,42200.9
 pirita_fde,excepted_endpoints,188
 pirita_fde,exceptions,14
-pirita_fde,hold_slack_ns,0.019628
+pirita_fde,hold_slack_ns,0.019904
 pirita_fde,max_delays_ns,0.909
 pirita_fde,period_ns,0.909
-pirita_fde,power_mw,66.7032
-pirita_fde,setup_slack_ns,0.018604
-pirita_fde,synth_cells,88398
-pirita_fde,timed_endpoints,76272
-pirita_fde,wire_length_um,455826
+pirita_fde,power_mw,66.8287
+pirita_fde,setup_slack_ns,0.019798
+pirita_fde,synth_cells,88338
+pirita_fde,timed_endpoints,76248
+pirita_fde,wire_length_um,449980
