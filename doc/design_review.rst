@@ -4,9 +4,9 @@ Design review
 The plan was reviewed twice against the requirements before any RTL was written, by reviewers who
 had no part in it. Each finding below was worked as a concrete case and is kept with its fix and
 the test or run that covers it. Findings R1 to R11 come from the first review and C1 to C4 from the
-second, and P1 and P2 from the review of release 1.0. Every covering test and check named below
-was run on release 1.1 (commit c342800) and passes, the ``ir`` check of R9 included (1.47% and
-1.55%). The records, those of earlier runs included, are in ``runs/``.
+second, P1 and P2 from the review of release 1.0, and P3 and P4 from that of release 1.1. Every
+covering test and check named below was run on release 1.2 (commit eb0d80c) and passes, the ``ir``
+check of R9 included (1.49% and 1.54%). The records, those of earlier runs included, are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,19 @@ was run on release 1.1 (commit c342800) and passes, the ``ir`` check of R9 inclu
      - Every step follows content digests of its committed inputs.
      - ``runs/build_digests.rst``: a third checkout over the kept build rebuilds nothing, and a
        changed script reruns only its steps.
+   * - P3
+     - ``fde_sram_rf`` kept an ungated branch (``GATED = 0``) that no instance used once every port
+       had its gate, so part of the wrapper was never built or simulated.
+     - minor
+     - The parameter and its branch are removed (release 1.2).
+     - SRAM unit test, ``make equivalence`` and the sign-off's ``equiv``.
+   * - P4
+     - Each FFT and IFFT delay-line register file had two clock gates on one enable signal, one for
+       each port, where one gate passes the same edges.
+     - minor
+     - ``SHARED_GATE`` puts one gate on both clock pins of these twelve macros (release 1.2). With
+       ICGx2 the two pins' 50 fF took the slew to about 420 ps at SS against the 320 ps limit, so
+       the clock-tree hook makes such a gate ICGx4.
+     - SRAM unit test, shared-gate cases with clock-edge counts at every macro (they fail with the
+       gate held open or the write clock left ungated); FFT and IFFT edge counts; sign-off
+       ``electrical``.

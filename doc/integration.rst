@@ -8,9 +8,9 @@ interface faces one edge: the AFE samples enter from the west, the soft bits lea
 AXI4-Lite slave is on the north edge and clocks, core reset and scan are on the south edge. Ports and
 registers are specified in :doc:`interface` and the budgets are derived in :doc:`plan`.
 
-Sign-off figures below are those of ``make signoff`` on c342800, the commit of release 1.1.
+Sign-off figures below are those of ``make signoff`` on eb0d80c, the commit of release 1.2.
 Figures read from the views come from the ``make views`` step of the same run, on the routed
-database of c342800.
+database of eb0d80c.
 
 Views
 -----
@@ -21,7 +21,7 @@ Views
     make views VIEWS_SOURCE=/path/to/results/asap7/pirita_fde/base
 
 The target runs each step once, prints the run time of each and stops at the first check that
-fails. On the routed database of c342800 it took 56 s on 4 threads.
+fails. On the routed database of eb0d80c it took 52 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -62,13 +62,23 @@ The boundary constraints are committed as ``constraints/pirita_fde_boundary_func
 ``constraints/pirita_fde_boundary_shift.sdc``. They are read from the views folder, because the
 reference registers are written with the views.
 
+The abstract and the three timing models of a release are also committed, where the chip takes
+them: ``views/pirita_fde.lef`` and ``views/liberty/pirita_fde_SS.lib``, ``_TT.lib`` and
+``_FF.lib``. ``make commit-views`` copies them from ``build/views/`` after ``make views``, and the
+first line of each names the step and the scripts that generated it. The sign-off's ``rebuilt``
+check compares them with the views of every new build: the abstract must be equal and every
+Liberty figure within 1% or 0.5 ps. Release 1.2 is the base for changes in metal only. Its pins,
+outline and abstract stay fixed for such changes, so the chip keeps the abstract of release 1.2,
+and a change in metal only is taken with new timing models, which the ``rebuilt`` check of its own
+sign-off holds to those of release 1.2 or shows where they moved.
+
 Outline
 -------
 
 The die is 290.52 by 145.26 um (42,201 um\ :sup:`2`) with its origin at the lower left corner, and
 the core is 1.08 to 289.44 um by 1.08 to 144.18 um (``flow/config.mk``). The routed block holds
-108,502 cells, and cells, taps and macros fill 53.6% of the core (sign-off of c342800), against
-50.4% after placement (layout check on the placed database of the same build). The abstract is a
+112,845 cells, and cells, taps and macros fill 54.4% of the core (sign-off of eb0d80c), against
+51.2% after placement (layout check on the placed database of the same build). The abstract is a
 block of that size with its origin at (0, 0). It obstructs M1 to M7 over the whole die, so the
 chip routes no signal across the block on those layers, and it leaves V7 and all above free for the
 chip's supply.
@@ -88,11 +98,28 @@ table is generated from the abstract of the routed block, so it is checked again
 
 The AXI pins lie within 40 um of the middle of the north edge, inside the 45 um of the own check
 ``axi_middle``, and ``clk_core`` enters 0.96 um east of the middle of the south edge (abstract of
-``make views`` on c342800).
+``make views`` on eb0d80c).
 
 From release 1.2 every signal pin is placed from the committed table ``flow/pins.csv`` at its place
-in release 1.1 and stays there when the netlist or the placement changes. ``make views`` compares
-each pin of the built abstract with that table to the nanometre and fails on any pin that has moved.
+in release 1.1 and stays there when the netlist or the placement changes, changes in metal only
+included. ``make views`` compares each pin of the built abstract with that table to the nanometre
+and fails on any pin that has moved, and ``make checks`` does the same on the placed DEF.
+
+Spare cells
+-----------
+
+Release 1.2 holds 48 clusters of spare cells for changes in metal only, 1,584 spare cells and 240
+tie cells in 217 um\ :sup:`2`. Each cluster has four ``INVx2``, three ``BUFx2``, three ``NAND2x1``,
+three ``NOR2x1``, two each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``,
+``XOR2x1`` and ``XNOR2x1``, one ``MAJx2``, three ``SDFHx1`` and one each of ``TIEHIx1`` and
+``TIELOx1``, named ``spare_NN_KIND_I`` (``spare_43_flop_2``). Their inputs are tied low through the
+cluster's tie cells ``spare_NN_tie_I`` and their outputs are open. The spare flops are on the clock
+tree, on the clock named below, and on no scan chain. The mix, the placement rule and the clocking
+are in the floorplan part of :doc:`plan`. The table is generated from the log of the global
+placement stage (``make spare-table``), and the places are those of the cluster's first cell before
+legalization: the cells of a cluster lie within 15 um of its centre.
+
+.. include:: integration_spares.rst
 
 Supply
 ------
@@ -104,7 +131,7 @@ beneath it. The die holds seven columns and four rows of whole landings, 14 bump
 
 The M7 straps are 0.288 um wide at a pitch of 3.2 um per rail, VDD and VSS alternating, and run
 across the core from south to north. They are the block's supply pins in the abstract: 90 straps of
-VDD and 90 of VSS (``make views`` on c342800). The grid below them (M1 and M2 followpins, straps on
+VDD and 90 of VSS (``make views`` on eb0d80c). The grid below them (M1 and M2 followpins, straps on
 M3 to M6) is covered by the obstructions.
 
 The sign-off sources are the points where a rail's straps cross its bumps' landings, 132 for VDD
@@ -112,10 +139,10 @@ and 134 for VSS. ``flow/bump_sources.py`` derives them from the block's DEF and 
 ``[power]`` in ``signoff/pirita_fde.toml``. The static drop limit of 2.5% per rail is measured from
 these landings inward, so the package, the bumps and the chip's layers above M7 are the chip's
 budget and not the block's. The sign-off loads every cell and every SRAM at its power on the
-workload and reads a static drop of 1.47% on VDD and 1.55% on VSS (sign-off of c342800). Nine
+workload and reads a static drop of 1.49% on VDD and 1.54% on VSS (sign-off of eb0d80c). Nine
 of the 21 SRAMs draw less on the workload than their specified figure, so the project's final
 check ``ir-workload`` loads the same grid with every SRAM at the larger of its workload power and
-its specified figure, and reads 1.59% on VDD and 1.55% on VSS (``make final-checks`` in the same
+its specified figure, and reads 1.61% on VDD and 1.57% on VSS (``make final-checks`` in the same
 run, ``runs/own_checks.rst``). In both, the worst drops lie at the transforms' register files along
 the south edge.
 
@@ -156,7 +183,10 @@ registers, so the chip's registers that exchange data with the block must be clo
 arrival. The boundary constraints name, for each clock, the register whose clock pin lies nearest
 the mean, and the Liberty models give the tree as clock-tree arcs. The reference registers were
 reached at these times after the edge at the pin, early to late, with parasitics and without
-derates (model sessions of ``make views`` on c342800):
+derates (model sessions of ``make views`` on eb0d80c). In release 1.2 they are
+``u_ifft.u_lane1.g_stage[2].u_stage.data_out[5]``, ``u_axi_regs.s_axi_rdata[15]`` and
+``u_afe_fifo.storage[4][9]``, other registers than in release 1.1, so the chip takes the boundary
+constraints from the views of the release that it integrates:
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +196,22 @@ derates (model sessions of ``make views`` on c342800):
      - TT, ps
      - FF, ps
    * - ``clk_core``
-     - 304 to 323
-     - 222 to 235
-     - 174 to 184
+     - 324 to 344
+     - 236 to 249
+     - 185 to 196
    * - ``clk_axi``
-     - 345 to 357
-     - 241 to 248
-     - 180 to 185
+     - 378 to 389
+     - 263 to 269
+     - 196 to 201
    * - ``clk_afe``
-     - 112 to 118
+     - 110 to 116
      - 80 to 84
-     - 62 to 65
+     - 62 to 66
 
-``clk_axi`` passes eight delay buffers ahead of its tree, which balance it to the ``clk_core``
-registers that exchange data with it. The port skew at SS is 13.5 ps on ``clk_core``, 2.6 ps on
-``clk_axi`` and 0.8 ps on ``clk_afe``, against limits of 45.5, 90.9 and 113.6 ps, and the largest
-slew at the 18,714 clock pins is 35.0 ps at TT, against 60 ps (sign-off of c342800). Checked
+``clk_axi`` passes nine delay buffers ahead of its tree, which balance it to the ``clk_core``
+registers that exchange data with it. The port skew at SS is 7.1 ps on ``clk_core``, 2.4 ps on
+``clk_axi`` and 1.7 ps on ``clk_afe``, against limits of 45.5, 90.9 and 113.6 ps, and the largest
+slew at the 18,858 clock pins is 40.8 ps at TT, against 60 ps (sign-off of eb0d80c). Checked
 against the SDC, the Liberty models and the sign-off's ``clocks`` check.
 
 Resets
@@ -219,8 +249,8 @@ Scan
 ----
 
 The block holds 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``. Every flip-flop but
-the reset synchronizers and the first stage of each synchronizer is a scan flop, and each chain
-shifts on one clock. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop,
+the reset synchronizers and the first stage of each synchronizer is a scan flop on a chain, and
+each chain shifts on one clock. The 144 spare flops are scan flops on no chain (Spare cells). ASAP7's scan flop has only an inverted output, so a chain inverts at each flop,
 and a chain of odd length delivers its bits inverted.
 
 .. list-table::
@@ -247,7 +277,7 @@ and a chain of odd length delivers its bits inverted.
      - 72
      - true
 
-The chains hold 18,671 scan flops (chain trace of ``make views`` on c342800). ``scan_en`` high
+The chains hold 18,671 scan flops (chain trace of ``make views`` on eb0d80c). ``scan_en`` high
 selects the shift path of every scan flop and is the test enable of every clock gate. ``scan_mode``
 high holds every domain out of reset, so that the reset ports pass straight through the
 synchronizers. The tester drives each clock from its own channel at 10 ns (100 MHz) with both
@@ -303,10 +333,10 @@ paths when the chip's registers are clocked at the mean arrivals given above.
 
 The boundary constraints carry no derate. The block's own sign-off adds 5% early and late on cells
 and nets, and 10% on the SRAM macros, whose views are typical only. With these, setup slack at SS
-is +18.6 ps in ``func`` and +470 ps in ``shift``, and hold slack is +52.0 ps at SS, +32.4 ps at TT
-and +19.6 ps at FF in both modes (sign-off of c342800). Without derates, the boundary constraints
-give +60.4 ps setup and +56.2 ps hold in ``func`` and +485.6 ps and +56.2 ps in ``shift`` at SS
-(``make views`` on c342800). Checked against the SDC and the sign-off's ``slack`` check.
+is +19.8 ps in ``func`` and +470 ps in ``shift``, and hold slack is +49.4 ps at SS, +32.1 ps at TT
+and +19.9 ps at FF in both modes (sign-off of eb0d80c). Without derates, the boundary constraints
+give +57.8 ps setup and +54.3 ps hold in ``func`` and +473.2 ps and +54.3 ps in ``shift`` at SS
+(``make views`` on eb0d80c). Checked against the SDC and the sign-off's ``slack`` check.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -323,9 +353,9 @@ at every corner, and each model's header comment says so.
 ``s_axi_wdata[0]``, and the late and early clock-to-output delays of ``sb_soft[0]`` and
 ``s_axi_rdata[0]``, with the block's own paths reported in the same session. It interpolates the
 model's tables at the slews and the load of the reported path and fails on a difference above
-2 ps. At all three corners every arc agreed within 0.79 ps, and the setup of an AXI input is
-negative and its hold is large (-104.6 ps and +219.6 ps at SS), because ``clk_axi`` reaches its
-registers 341 to 358 ps after the pin (``make views`` on c342800).
+2 ps. At all three corners every arc agreed within 0.80 ps, and the setup of an AXI input is
+negative and its hold is large (-124.8 ps and +245.7 ps at SS), because ``clk_axi`` reaches its
+registers 376 to 392 ps after the pin (``make views`` on eb0d80c).
 
 Function, latency and throughput
 --------------------------------
@@ -335,7 +365,7 @@ The register map, the AXI transfers and the behaviour at each interface are spec
 of one cycle, against the limit of 1,400 (bench ``test=workload`` on the RTL
 and on the routed netlist, ``make final-checks``). The chain takes one 512-chip window every 256
 core cycles, 9% above the line rate of 1.76 Gchip/s (bench ``test=capacity`` at a ``clk_afe`` of
-2.078 ns). Both are figures of the sign-off of c342800.
+2.078 ns). Both are figures of the sign-off of eb0d80c.
 
 Technology
 ----------
@@ -364,12 +394,12 @@ Estimates and omissions
      - The SRAM macros have typical Liberty views only. Every figure on a macro path, in the
        sign-off and in the Liberty models, is an estimate.
    * - power
-     - The workload draws 66.7 mW, of which 39.3 mW in the 21 SRAMs, each at its own power on
-       the workload (sign-off of c342800). The specification gives 2 mW per 256-word SRAM and 1 mW
+     - The workload draws 66.8 mW, of which 39.3 mW in the 21 SRAMs, each at its own power on
+       the workload (sign-off of eb0d80c). The specification gives 2 mW per 256-word SRAM and 1 mW
        per smaller one, 29 mW in all. With their ports gated, the eight single-port SRAMs draw
        0.63 to 1.92 mW and the correlator's register file 0.94 mW, below their figures, while the
        twelve delay-line register files draw 2.44 to 2.56 mW. ``ir-workload`` therefore applies
-       46.91 mW to the SRAMs and 74.33 mW in all. The power and the IR drop rest on the
+       46.91 mW to the SRAMs and 74.46 mW in all. The power and the IR drop rest on the
        typical-only SRAM views and on the workload, so both are estimates.
    * - Liberty models
      - functional mode only, no power, no derate or uncertainty, reset ports as data inputs. Path
