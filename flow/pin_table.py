@@ -45,8 +45,8 @@ def edge_of(box, width, height):
     return None
 
 
-def signal_rows(width, height, pins):
-    groups = defaultdict(list)
+def signal_pins(width, height, pins):
+    # each signal pin's one shape, its edge and its centre along that edge
     for name, (direction, shapes) in pins.items():
         if name in SUPPLY_PINS:
             continue
@@ -56,9 +56,15 @@ def signal_rows(width, height, pins):
         edge = edge_of(box, width, height)
         if edge is None:
             sys.exit("pin_table: %s lies on no edge" % name)
+        along = (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
+        yield name, direction, layer, box, edge, along
+
+
+def signal_rows(width, height, pins):
+    groups = defaultdict(list)
+    for name, direction, layer, box, edge, along in signal_pins(width, height, pins):
         bus = re.match(r"^(\w+)\[(\d+)\]$", name)
         base = bus.group(1) if bus else name
-        along = (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
         groups[(edge, layer, base, direction)].append((int(bus.group(2)) if bus else None, along))
     rows = []
     for (edge, layer, base, direction), members in groups.items():
@@ -73,18 +79,8 @@ def signal_rows(width, height, pins):
 
 
 def place_rows(width, height, pins):
-    rows = []
-    for name, (_, shapes) in pins.items():
-        if name in SUPPLY_PINS:
-            continue
-        if len(shapes) != 1:
-            sys.exit("pin_table: %s has %d shapes, one expected" % (name, len(shapes)))
-        layer, box = shapes[0]
-        edge = edge_of(box, width, height)
-        if edge is None:
-            sys.exit("pin_table: %s lies on no edge" % name)
-        along = (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
-        rows.append((EDGES.index(edge), along, name, edge, layer, box))
+    rows = [(EDGES.index(edge), along, name, edge, layer, box)
+            for name, _, layer, box, edge, along in signal_pins(width, height, pins)]
     return [row[2:] for row in sorted(rows)]
 
 
