@@ -137,8 +137,9 @@ def trace(netlist):
     chains = []
     on_chain = set()
     # spare flops stay off the chains until a change needs them
-    scan_flops = [n for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"]) and not n.startswith("spare_")]
-    spare_flops = sum(1 for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"]) and n.startswith("spare_"))
+    scan_cells = [n for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"])]
+    scan_flops = [n for n in scan_cells if not n.startswith("spare_")]
+    spare_flops = len(scan_cells) - len(scan_flops)
     for chain in range(CHAINS):
         net = "scan_in[%d]" % chain
         flops = []
