@@ -1,5 +1,5 @@
 # spare cells for metal-only changes
-# Clusters are placed where global placement put the logic. The core is cut into tiles of about 18 um, each
+# Clusters are placed where global placement put the logic. The core is cut into tiles of about 12.5 um, each
 # unit first gets a cluster in the tile that holds most of its cells, the east egress and the AXI registers
 # get a second, and the rest go to the tiles with the most cell area that lie at least one cluster pitch from
 # every cluster so far. A cluster stands on the placed cell nearest to its tile's centre of cell area, so it
