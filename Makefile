@@ -53,7 +53,7 @@ checks: $(FLOW_RESULTS)/3_place.def placement-check
 	python3 flow/bump_sources.py $< --check $(SIGNOFF_CONFIG)
 
 # continuous integration: a clean build, every step runs, and the summary counts them
-CI_STEPS = bench unit reset-sim place equivalence early checks
+CI_STEPS = bench unit reset-sim place equivalence early checks eco-unit eco-vectors eco-bench
 
 ci: clean
 	@passed=0; failed=0; \
@@ -65,10 +65,12 @@ ci: clean
 	test $$failed -eq 0
 
 # sign-off: a clean build to GDS, the hand-off views, the whole sign-off run in both modes, then the project's
-# own checks
-# Each step goes on when an earlier one fails, so that one call gives every figure. The sign-off run writes its
+# own checks, for the base and then for the metal-only ECO on the base's routed database
+# Each step goes on when an earlier one fails, so that one call gives every figure. The sign-off runs write their
 # figures to runs/signoff.csv, and the console of each step is kept in build/signoff_console for the run record.
 SIGNOFF_CONSOLE = $(BUILD)/signoff_console
+BASE_SIGNOFF_STEPS = routed-timing views macro-clock
+ECO_SIGNOFF_STEPS = metal-eco eco-timing eco-drc eco-views eco-macro-clock
 
 .PHONY: signoff
 signoff: clean
@@ -76,7 +78,7 @@ signoff: clean
 	{ $(MAKE) --no-print-directory gds; echo $$? > $(SIGNOFF_CONSOLE)/gds.status; } 2>&1 | tee $(SIGNOFF_CONSOLE)/gds.txt
 	test "$$(cat $(SIGNOFF_CONSOLE)/gds.status)" = 0
 	status=0; \
-	for step in routed-timing views macro-clock; do \
+	for step in $(BASE_SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
 	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
 	done; \
@@ -84,6 +86,14 @@ signoff: clean
 	cat $(SIGNOFF_CONSOLE)/signoff.txt; \
 	$(MAKE) --no-print-directory final-checks > $(SIGNOFF_CONSOLE)/final-checks.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_CONSOLE)/final-checks.txt; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
+	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
+	done; \
+	signoff run $(ECO_CONFIG) -j 4 --record > $(SIGNOFF_CONSOLE)/eco-signoff.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_CONSOLE)/eco-signoff.txt; \
+	$(MAKE) --no-print-directory eco-final-checks > $(SIGNOFF_CONSOLE)/eco-final-checks.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_CONSOLE)/eco-final-checks.txt; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -106,7 +116,7 @@ layout-picture: $(if $(filter $(FLOW_RESULTS)/6_final.def,$(LAYOUT_DEF)),gds)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence $(BUILD)/views $(BUILD)/checks \
-	  $(SIGNOFF_CONSOLE)
+	  $(BUILD)/eco $(SIGNOFF_CONSOLE)
 
 include checks.mk
 
@@ -236,12 +246,14 @@ pin-table: $(VIEWS_DIR)/pirita_fde.lef
 
 include tools/views.mk
 
-# spare cluster table of the integration notes, from the log of the global placement stage
+# spare cluster table of the integration notes, from the log of the global placement stage, with the spares
+# that the metal-only ECO of release 1.3 uses
 SPARE_TABLE_SOURCE =
 
 .PHONY: spare-table
 spare-table:
-	python3 flow/spare_table.py $(FLOW_LOGS)/3_3_place_gp.log -o doc/integration_spares.rst --source "$(SPARE_TABLE_SOURCE)"
+	python3 flow/spare_table.py $(FLOW_LOGS)/3_3_place_gp.log -o doc/integration_spares.rst --source "$(SPARE_TABLE_SOURCE)" \
+	  --used $(FLOW_WORK)/logs/asap7/pirita_fde/eco_1_3/6_0_eco.log --release "release 1.3"
 
 # hand-off views kept in the repository
 # The abstract and the timing models of a release are committed in views/, where chip integration takes them,
@@ -268,3 +280,68 @@ power-table:
 	  --netlist $(FLOW_RESULTS)/6_final.v --access $(BUILD)/power/access.tsv --liberty $(LIBRARY_DIR) \
 	  --title "$(POWER_TITLE)" --source "$(POWER_SOURCE)" > $(POWER_TABLES).new
 	mv $(POWER_TABLES).new $(POWER_TABLES)
+
+# metal-only ECO of release 1.2
+# The frozen sources are copied to ECO_SOURCE_DIR with the patches of eco/ applied, and the ECO's design
+# description names the copy. The ECO script rewires spare cells on the base's routed database and writes the
+# database of a flow variant of its own, from which the finish stage writes the DEF, netlist and GDS.
+ECO_SOURCE_DIR = build/eco/source
+ECO_SOURCE = $(PROJECT_ROOT)/$(ECO_SOURCE_DIR)
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/unit.patch eco/bench.patch eco/vectors.patch
+ECO_CONFIG = signoff/pirita_fde_eco.toml
+ECO_BUILD = $(BUILD)/eco
+ECO_VARIANT = eco_1_3
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/pirita_fde/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/pirita_fde/$(ECO_VARIANT)
+ECO_REPORTS = $(ECO_BUILD)/reports
+FROZEN_SOURCES = $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | sort) design.json
+
+.PHONY: eco-source eco-unit eco-bench eco-vectors
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(call digest,eco-source,eco/make_source.py $(ECO_PATCHES) $(FROZEN_SOURCES))
+	python3 eco/make_source.py $(ECO_SOURCE_DIR) $(ECO_PATCHES)
+
+# unit tests of the patched copy against its own model
+eco-unit: $(ECO_SOURCE)/design.json
+	python3 $(ECO_SOURCE)/tests/unit/run_all.py
+
+# the patched vectors against those that the patched model writes
+eco-vectors: $(ECO_SOURCE)/design.json
+	python3 eco/check_vectors.py $(ECO_SOURCE_DIR)
+
+# sign-off of the patched sources: design, bench, coverage and mutants
+eco-bench: $(ECO_SOURCE)/design.json $(PLATFORM_STAMP)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+
+include tools/eco.mk
+
+# hand-off views, SRAM clock latency and own checks of the ECO's routed database
+ECO_CHECKS = FLOW_RESULTS=$(ECO_RESULTS) CHECK_DIR=$(ECO_BUILD)/checks CHECK_NAME=eco \
+  CHECK_BENCH="$(ECO_SOURCE_DIR)/tb/tb_axi_master.sv $(ECO_SOURCE_DIR)/tb/tb_pirita_fde.sv" \
+  IR_WORKLOAD_TABLE=$(BUILD)/signoff/pirita_fde_eco/power/instances.tsv
+
+.PHONY: eco-views eco-macro-clock eco-final-checks
+
+eco-views: metal-eco
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS_DIR=$(ECO_BUILD)/views
+
+eco-macro-clock: $(ECO_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory macro-clock $(ECO_CHECKS)
+
+# The ECO's timing models are kept beside release 1.2's, since the rerouted wires move some output arcs. Its
+# abstract equals 1.2's and is not copied.
+ECO_COMMITTED_VIEWS = $(foreach corner,$(VIEWS_CORNERS),views/eco_1_3/pirita_fde_$(corner).lib)
+
+.PHONY: commit-eco-views
+commit-eco-views: eco-views
+	mkdir -p views/eco_1_3
+	$(foreach corner,$(VIEWS_CORNERS),cp $(ECO_BUILD)/views/liberty/pirita_fde_$(corner).lib views/eco_1_3/;)
+	cmp views/pirita_fde.lef $(ECO_BUILD)/views/pirita_fde.lef
+	sha256sum $(ECO_COMMITTED_VIEWS)
+
+# The placement check reads the placed database, which the ECO leaves as it is.
+eco-final-checks: $(ECO_RESULTS)/6_final.spef $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory final-checks $(ECO_CHECKS) \
+	  FINAL_CHECKS="layout-checks layer-check clock-slew scan-shift gate-latency ir-workload"

@@ -48,12 +48,15 @@ scan-shift: $(CHECK_DIR)/scan/obj/scan_shift
 	test $$traced -eq 0 && grep -q "^SCAN PASS" $(CHECK_DIR)/scan/shift.log
 
 # latency of the workload on the routed netlist
-$(CHECK_DIR)/latency/obj/bench: $(CHECK_NETLIST) $(CHECK_CELLS) \
-  $(call digest,bench,tb/tb_pirita_fde.sv tb/tb_axi_master.sv)
+# CHECK_BENCH may name another copy of the testbench, such as the ECO's, under its own CHECK_NAME.
+CHECK_NAME = base
+CHECK_BENCH = tb/tb_axi_master.sv tb/tb_pirita_fde.sv
+
+$(CHECK_DIR)/latency/obj/bench: $(CHECK_NETLIST) $(CHECK_CELLS) $(call digest,bench-$(CHECK_NAME),$(CHECK_BENCH))
 	rm -rf $(CHECK_DIR)/latency/obj
 	mkdir -p $(CHECK_DIR)/latency
 	$(VERILATOR_GATE) --top-module tb_pirita_fde --Mdir $(CHECK_DIR)/latency/obj -o bench \
-	  $(CHECK_NETLIST) $(CHECK_CELLS) $(GATE_MODELS) tb/tb_axi_master.sv tb/tb_pirita_fde.sv \
+	  $(CHECK_NETLIST) $(CHECK_CELLS) $(GATE_MODELS) $(CHECK_BENCH) \
 	  > $(CHECK_DIR)/latency/build.log 2>&1 || (tail -20 $(CHECK_DIR)/latency/build.log; exit 1)
 
 gate-latency: $(CHECK_DIR)/latency/obj/bench
