@@ -129,6 +129,9 @@ proc connections {net} {
 }
 
 # The routing of every net whose pins change is removed below, so the incremental global route starts here.
+# The nets are short, and routed on M2 to M4 they leave M6, M7 and the vias up to them as release 1.2 has
+# them. Left free, the router took some of them up to M7, and twelve masks changed instead of eight.
+set_routing_layers -signal M2-M4
 global_route -start_incremental
 
 set touched [dict create]
