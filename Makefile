@@ -70,7 +70,7 @@ ci: clean
 # figures to runs/signoff.csv, and the console of each step is kept in build/signoff_console for the run record.
 SIGNOFF_CONSOLE = $(BUILD)/signoff_console
 BASE_SIGNOFF_STEPS = routed-timing views macro-clock
-ECO_SIGNOFF_STEPS = metal-eco eco-timing eco-drc eco-views eco-macro-clock
+ECO_SIGNOFF_STEPS = eco-synth metal-eco eco-timing eco-drc eco-views eco-macro-clock
 
 .PHONY: signoff
 signoff: clean
@@ -310,6 +310,7 @@ eco-unit: $(ECO_SOURCE)/design.json
 # the patched vectors against those that the patched model writes
 eco-vectors: $(ECO_SOURCE)/design.json
 	python3 eco/check_vectors.py $(ECO_SOURCE_DIR)
+	python3 eco/check_categories.py $(ECO_SOURCE_DIR)
 
 # sign-off of the patched sources: design, bench, coverage and mutants
 eco-bench: $(ECO_SOURCE)/design.json $(PLATFORM_STAMP)
