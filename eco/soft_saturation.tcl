@@ -1,15 +1,6 @@
 # symmetric soft-bit saturation on the spare cells of release 1.2
-# The detector's soft bit and saturation flag take their new values from the old next-state nets, so only the
-# two registers' D pins move. Release 1.2 sends 0x80 exactly when the detector value is -128 or lower, which is
-# when 1.3 must send 0x81 and flag a saturation:
-#   minimum     = d[7] & ~d[6] & ~d[5] & ~d[4] & ~d[3] & ~d[2] & ~d[1]
-#   soft[0]     = d[0] | minimum
-#   saturation  = event | (valid & minimum & ~d[0])
-# where d is the old next state of sb_soft, event that of saturation_event and valid that of sb_valid, which
-# carries the synchronous reset of both flags.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,7 +130,7 @@ proc touch {net} {
   dict set ::touched [$net getName] $net
 }
 
-# dont_touch holds the spares and their tie nets against repair; it is lifted for the rewiring and set again
+# dont_touch holds the spares and their tie nets against repair, so it is lifted for the rewiring and set again
 proc spare {kind index} {
   set inst [$::block findInst ${::best}_${kind}_$index]
   $inst setDoNotTouch 0
@@ -174,6 +165,14 @@ set before [dict create]
 foreach net [concat $soft [list $event $valid]] {
   dict set before [$net getName] [connections $net]
 }
+
+# The soft bit and the saturation flag take their new values from the old next-state nets d (sb_soft), event
+# (saturation_event) and valid (sb_valid, which carries the synchronous reset of both flags), so only the two
+# registers' D pins move. Release 1.2 sends 0x80 exactly when the detector value is -128 or lower, which is
+# when 1.3 must send 0x81 and flag a saturation:
+#   minimum     = d[7] & ~d[6] & ~d[5] & ~d[4] & ~d[3] & ~d[2] & ~d[1]
+#   soft[0]     = d[0] | minimum
+#   saturation  = event | (valid & minimum & ~d[0])
 
 # minimum: d[7] and none of d[6:1]
 set none_6_5 [new_net eco_soft_none_6_5]
