@@ -114,9 +114,15 @@ symbols *k* and *k*\ +1 after the CEF (symbol 0 is the differential reference), 
 *B* soft bits (``FRAME_BITS``) uses *B*\ +1 symbols. ``sb_frame_start`` is high with the first
 soft bit after a CEF, and ``sb_frame_end`` with soft bit *B*-1.
 
-When the detector value of a soft bit (the scale is in :doc:`plan`) lies outside -128 to 127, the
-soft bit is sent as 127 or -128 and ``STATUS`` bit 4 is set. A value of exactly 127 or -128 is
-sent unchanged and does not set the bit, and a soft bit that is not sent sets nothing.
+Soft bits are symmetric about zero. When the detector value of a soft bit (the scale is in
+:doc:`plan`) lies outside -127 to 127, the soft bit is sent as 127 (0x7f) or -127 (0x81) and
+``STATUS`` bit 4 is set. A value from -127 to 127 is sent unchanged and does not set the bit, so a
+value of exactly -128 is sent as -127 and sets it. ``sb_soft`` never carries -128 (0x80) while
+``sb_valid`` is high. A soft bit that is not sent sets nothing.
+
+This is the rule of release 1.3. Release 1.2 and the releases before it clip to -128 to 127: they
+send a value of exactly -128 unchanged as 0x80 without setting the bit, and a value below -128 as
+0x80 with the bit set.
 
 Each soft bit leaves a fixed number of core cycles after the core cycle in which its symbol's
 last chip left the crossing FIFO, so the latency from the west port to the east port is

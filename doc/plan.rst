@@ -188,7 +188,8 @@ below hold for W from 9 to 12, and the model in ``model/`` is the bit-exact refe
    * - despread symbol
      - z = sum Ga32\ :sub:`i` j\ :sup:`-i` c\ :sub:`i`, about 2048 for a unit symbol
    * - soft bit
-     - Re(z\ :sub:`k+1` conj(z\ :sub:`k`)) shifted right by 16 and saturated to 8 bits
+     - Re(z\ :sub:`k+1` conj(z\ :sub:`k`)) shifted right by 16 and saturated to -127 to 127
+       (release 1.3; release 1.2 saturates to -128 to 127)
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
