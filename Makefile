@@ -65,7 +65,8 @@ ci: clean
 	test $$failed -eq 0
 
 # sign-off: a clean build to GDS, the hand-off views, the whole sign-off run in both modes, then the project's
-# own checks, for the base and then for the metal-only ECO on the base's routed database
+# own checks, for the base and then for the metal-only ECO on the base's routed database, whose new tests must
+# also fail on release 1.2
 # Each step goes on when an earlier one fails, so that one call gives every figure. The sign-off runs write their
 # figures to runs/signoff.csv, and the console of each step is kept in build/signoff_console for the run record.
 SIGNOFF_CONSOLE = $(BUILD)/signoff_console
@@ -92,8 +93,10 @@ signoff: clean
 	done; \
 	signoff run $(ECO_CONFIG) -j 4 --record > $(SIGNOFF_CONSOLE)/eco-signoff.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_CONSOLE)/eco-signoff.txt; \
-	$(MAKE) --no-print-directory eco-final-checks > $(SIGNOFF_CONSOLE)/eco-final-checks.txt 2>&1 || status=1; \
-	cat $(SIGNOFF_CONSOLE)/eco-final-checks.txt; \
+	for step in eco-final-checks eco-tests-1-2 eco-gate-axi; do \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
+	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
+	done; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -312,6 +315,21 @@ eco-vectors: $(ECO_SOURCE)/design.json
 	python3 eco/check_vectors.py $(ECO_SOURCE_DIR)
 	python3 eco/check_categories.py $(ECO_SOURCE_DIR)
 
+# The patched tests on release 1.2's RTL, in a copy with every patch but the RTL's: the despread unit test and
+# the bench must fail.
+ECO_SOURCE_1_2_DIR = build/eco/source_1_2
+
+.PHONY: eco-tests-1-2
+eco-tests-1-2: $(PLATFORM_STAMP)
+	python3 eco/make_source.py $(ECO_SOURCE_1_2_DIR) $(filter-out eco/rtl.patch,$(ECO_PATCHES))
+	if python3 $(ECO_SOURCE_1_2_DIR)/tests/unit/despread/run.py > $(ECO_BUILD)/despread_1_2.log 2>&1; then \
+	  echo "eco-tests-1-2: the despread unit test passes on release 1.2"; exit 1; fi
+	grep -m 3 "FAIL" $(ECO_BUILD)/despread_1_2.log; tail -1 $(ECO_BUILD)/despread_1_2.log
+	if signoff run $(ECO_CONFIG) --only design,bench -D source=$(ECO_SOURCE_1_2_DIR) --out $(ECO_BUILD)/signoff_1_2 \
+	  > $(ECO_BUILD)/signoff_1_2.log 2>&1; then echo "eco-tests-1-2: the bench passes on release 1.2"; exit 1; fi
+	grep "^PASS\|^FAIL\|fail test" $(ECO_BUILD)/signoff_1_2.log
+	@echo "eco-tests-1-2: the patched tests fail on release 1.2's RTL"
+
 # sign-off of the patched sources: design, bench, coverage and mutants
 eco-bench: $(ECO_SOURCE)/design.json $(PLATFORM_STAMP)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
@@ -341,6 +359,15 @@ commit-eco-views: eco-views
 	$(foreach corner,$(VIEWS_CORNERS),cp $(ECO_BUILD)/views/liberty/pirita_fde_$(corner).lib views/eco_1_3/;)
 	cmp views/pirita_fde.lef $(ECO_BUILD)/views/pirita_fde.lef
 	sha256sum $(ECO_COMMITTED_VIEWS)
+
+# The patched bench's axi run drives every detector category of the new rule. On the ECO's routed netlist it
+# must pass, and on release 1.2's it must fail.
+.PHONY: eco-gate-axi
+eco-gate-axi: $(ECO_RESULTS)/6_final.gds $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory gate-run GATE_TEST=axi $(ECO_CHECKS)
+	if $(MAKE) --no-print-directory gate-run GATE_TEST=axi $(ECO_CHECKS) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  CHECK_DIR=$(ECO_BUILD)/checks_1_2; then echo "eco-gate-axi: the run passes on release 1.2"; exit 1; fi
+	@echo "eco-gate-axi: passes on the ECO's netlist and fails on release 1.2's"
 
 # The placement check reads the placed database, which the ECO leaves as it is.
 eco-final-checks: $(ECO_RESULTS)/6_final.spef $(ECO_SOURCE)/design.json

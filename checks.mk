@@ -12,7 +12,7 @@ CHECK_MODES = func:constraints/pirita_fde_func.sdc shift:constraints/pirita_fde_
 LATENCY_LIMIT = 1400
 LATENCY_SPREAD_LIMIT = 1
 
-.PHONY: final-checks scan-shift gate-latency layout-checks layer-check clock-slew ir-workload macro-clock
+.PHONY: final-checks scan-shift gate-latency gate-run layout-checks layer-check clock-slew ir-workload macro-clock
 
 # gate-level models
 # Kit cells are modelled from the slow Liberty, the clock gate included; the SRAMs keep their behavioural models.
@@ -63,6 +63,15 @@ gate-latency: $(CHECK_DIR)/latency/obj/bench
 	$< +test=workload +period_ns=0.909 $(GATE_RUN) > $(CHECK_DIR)/latency/workload.log 2>&1; \
 	python3 tests/gate/check_figures.py $(CHECK_DIR)/latency/workload.log \
 	  --max latency_cycles=$(LATENCY_LIMIT) --max latency_spread_cycles=$(LATENCY_SPREAD_LIMIT)
+
+# one run of the testbench on the routed netlist, such as the ECO's axi run on release 1.2
+GATE_TEST = workload
+
+gate-run: $(CHECK_DIR)/latency/obj/bench
+	$< +test=$(GATE_TEST) +period_ns=0.909 $(GATE_RUN) > $(CHECK_DIR)/latency/$(GATE_TEST).log 2>&1; status=$$?; \
+	grep -m 5 "FAIL\|Error\|BENCH PASS" $(CHECK_DIR)/latency/$(GATE_TEST).log; \
+	test $$status -eq 0 && grep -q "^BENCH PASS" $(CHECK_DIR)/latency/$(GATE_TEST).log && \
+	  ! grep -q "BENCH FAIL\|Error" $(CHECK_DIR)/latency/$(GATE_TEST).log
 
 # layers of the GDS, the DEF and the derived platform
 layer-check:

@@ -1,10 +1,12 @@
 include = "signoff/pirita_fde_eco.limits.toml"
-design = "build/eco/source/design.json"
+design = "$source/design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
 # the metal-only revision of release 1.2: the ECO's flow variant, judged against the synthesis of the patched RTL
+# The patched sources' copy; -D source=build/eco/source_1_2 judges the patched bench on release 1.2's RTL.
 [vars]
 flow = "build/flow"
+source = "build/eco/source"
 
 [files]
 synth = "build/eco/synth/pirita_fde.v"
@@ -68,23 +70,23 @@ rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 # macros with the project's behavioural models
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/eco/source/tb/models/fakeram7_256x32.sv", "build/eco/source/tb/models/sram_model_sp.sv"]
+model = ["$source/tb/models/fakeram7_256x32.sv", "$source/tb/models/sram_model_sp.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco/source/tb/models/fakeram_256x64.sv", "build/eco/source/tb/models/sram_model_sp.sv"]
+model = ["$source/tb/models/fakeram_256x64.sv", "$source/tb/models/sram_model_sp.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/source/tb/models/fakeregfile_128x64.sv", "build/eco/source/tb/models/sram_model_rf.sv"]
+model = ["$source/tb/models/fakeregfile_128x64.sv", "$source/tb/models/sram_model_rf.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco/source/tb/models/fakeregfile_64x64.sv", "build/eco/source/tb/models/sram_model_rf.sv"]
+model = ["$source/tb/models/fakeregfile_64x64.sv", "$source/tb/models/sram_model_rf.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["build/eco/source/tb/models/fakeregfile_32x46.sv", "build/eco/source/tb/models/sram_model_rf.sv"]
+model = ["$source/tb/models/fakeregfile_32x46.sv", "$source/tb/models/sram_model_rf.sv"]
 
 # drivers and loads at every port, and the budgets of shift mode and of the scan ports
 [[timing.port]]
