@@ -360,6 +360,11 @@ commit-eco-views: eco-views
 	cmp views/pirita_fde.lef $(ECO_BUILD)/views/pirita_fde.lef
 	sha256sum $(ECO_COMMITTED_VIEWS)
 
+# picture of the ECO's routing against the base's, for the documents
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	python3 eco/eco_picture.py $(FLOW_RESULTS)/6_final.gds $< doc/eco_1_3_routing.png --width 500
+
 # The patched bench's axi run drives every detector category of the new rule. On the ECO's routed netlist it
 # must pass, and on release 1.2's it must fail.
 .PHONY: eco-gate-axi
