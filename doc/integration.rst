@@ -72,6 +72,30 @@ outline and abstract stay fixed for such changes, so the chip keeps the abstract
 and a change in metal only is taken with new timing models, which the ``rebuilt`` check of its own
 sign-off holds to those of release 1.2 or shows where they moved.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only revision of release 1.2 that makes the soft bits symmetric
+(:doc:`interface`, Soft bits). Its cells, their places, the fill, the clock tree, the pins and the
+outline are those of release 1.2, and only the wiring of 26 nets differs. Eight masks change: M2,
+M3, M4, V1, V2 and V3 carry the new wires, and M5 and V4 lose a few shapes of the old ones. Every
+other layer, M1, M6, M7, V0, V5, V6 and all layers below the metal, is that of release 1.2,
+shape for shape (``eco/gds_layers.py`` on the GDS of both, ``runs/eco_1_3.rst``).
+
+The change uses eleven spare gates of cluster ``spare_43``, at the east port registers: three
+``NOR2x1``, three ``NAND2x1``, one ``AOI21x1``, two ``INVx2`` and two ``OAI21x1``. The two
+``OAI21x1`` now drive the D pins of ``u_despread.u_detect.sb_soft[0]`` and
+``u_despread.u_detect.saturation_event``.
+The other 22 spare cells of ``spare_43`` and all other clusters stay free
+(:ref:`Spare cells <spare-cells>`).
+
+The chip keeps the abstract ``views/pirita_fde.lef``, which the ECO's build reproduces exactly. The
+rerouted wires move the clock-to-output arcs of the east port by up to 1.1 ps (0.2%), and the
+model writer then picks other table axes at TT and FF, so release 1.3 has timing models of its own
+in ``views/eco_1_3/`` (``make commit-eco-views``). The DEF, GDS, netlist and SPEF of release 1.3 are
+written by ``make metal-eco`` and ``make eco-views`` into ``build/flow/results/asap7/pirita_fde/eco_1_3/``
+and ``build/eco/views/``.
+
 Outline
 -------
 
@@ -104,6 +128,8 @@ From release 1.2 every signal pin is placed from the committed table ``flow/pins
 in release 1.1 and stays there when the netlist or the placement changes, changes in metal only
 included. ``make views`` compares each pin of the built abstract with that table to the nanometre
 and fails on any pin that has moved, and ``make checks`` does the same on the placed DEF.
+
+.. _spare-cells:
 
 Spare cells
 -----------

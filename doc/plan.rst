@@ -499,6 +499,12 @@ dont_touch once the tree is built, because the tree builder stops at a dont_touc
 and SE inputs are tied low and it is on no scan chain. A change that uses it can join it to the
 nearest chain in metal (SI from a neighbour's QN, SE from the local ``scan_en`` net).
 
+Release 1.3 uses eleven gates of ``spare_43``, next to the east port registers, for the symmetric
+soft bits (``runs/eco_1_3.rst``). Its script lifts the dont_touch of each spare and tie net that it
+rewires and sets it again. A spare that has no connection at all, such as a cluster's ``TIEHIx1``,
+counts as an added cell in the sign-off's ``frozen`` check once it is joined. Release 1.3 therefore
+uses an AOI21 with both AND inputs on one net as a NOR2, where a tie-high input would have served.
+
 Power grid and IR drop
 ----------------------
 
