@@ -142,8 +142,9 @@ three ``NOR2x1``, two each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
 cluster's tie cells ``spare_NN_tie_I`` and their outputs are open. The spare flops are on the clock
 tree, on the clock named below, and on no scan chain. The mix, the placement rule and the clocking
 are in the floorplan part of :doc:`plan`. The table is generated from the log of the global
-placement stage (``make spare-table``), and the places are those of the cluster's first cell before
-legalization: the cells of a cluster lie within 15 um of its centre.
+placement stage and the log of the ECO of release 1.3, whose spares it marks (``make spare-table``).
+The places are those of the cluster's first cell before legalization: the cells of a cluster lie
+within 15 um of its centre.
 
 .. include:: integration_spares.rst
 
