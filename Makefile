@@ -316,7 +316,7 @@ eco-vectors: $(ECO_SOURCE)/design.json
 	python3 eco/check_categories.py $(ECO_SOURCE_DIR)
 
 # The patched tests on release 1.2's RTL, in a copy with every patch but the RTL's: the despread unit test and
-# the bench must fail.
+# the bench must fail, on a soft bit of -128 where the new rule sends -127.
 ECO_SOURCE_1_2_DIR = build/eco/source_1_2
 
 .PHONY: eco-tests-1-2
@@ -324,10 +324,11 @@ eco-tests-1-2: $(PLATFORM_STAMP)
 	python3 eco/make_source.py $(ECO_SOURCE_1_2_DIR) $(filter-out eco/rtl.patch,$(ECO_PATCHES))
 	if python3 $(ECO_SOURCE_1_2_DIR)/tests/unit/despread/run.py > $(ECO_BUILD)/despread_1_2.log 2>&1; then \
 	  echo "eco-tests-1-2: the despread unit test passes on release 1.2"; exit 1; fi
-	grep -m 3 "FAIL" $(ECO_BUILD)/despread_1_2.log; tail -1 $(ECO_BUILD)/despread_1_2.log
+	grep -m 3 "FAIL despread_saturation" $(ECO_BUILD)/despread_1_2.log; tail -1 $(ECO_BUILD)/despread_1_2.log
 	if signoff run $(ECO_CONFIG) --only design,bench -D source=$(ECO_SOURCE_1_2_DIR) --out $(ECO_BUILD)/signoff_1_2 \
 	  > $(ECO_BUILD)/signoff_1_2.log 2>&1; then echo "eco-tests-1-2: the bench passes on release 1.2"; exit 1; fi
-	grep "^PASS\|^FAIL\|fail test" $(ECO_BUILD)/signoff_1_2.log
+	grep "^PASS\|^FAIL" $(ECO_BUILD)/signoff_1_2.log
+	grep "fail run/test=axi: .*expected soft -127.*got soft -128" $(ECO_BUILD)/signoff_1_2.log
 	@echo "eco-tests-1-2: the patched tests fail on release 1.2's RTL"
 
 # sign-off of the patched sources: design, bench, coverage and mutants
@@ -366,12 +367,13 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 	python3 eco/eco_picture.py $(FLOW_RESULTS)/6_final.gds $< doc/eco_1_3_routing.png --width 500
 
 # The patched bench's axi run drives every detector category of the new rule. On the ECO's routed netlist it
-# must pass, and on release 1.2's it must fail.
+# must pass, and on release 1.2's it must fail on a soft bit of -128.
 .PHONY: eco-gate-axi
 eco-gate-axi: $(ECO_RESULTS)/6_final.gds $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory gate-run GATE_TEST=axi $(ECO_CHECKS)
 	if $(MAKE) --no-print-directory gate-run GATE_TEST=axi $(ECO_CHECKS) FLOW_RESULTS=$(FLOW_RESULTS) \
 	  CHECK_DIR=$(ECO_BUILD)/checks_1_2; then echo "eco-gate-axi: the run passes on release 1.2"; exit 1; fi
+	grep -q "expected soft -127 .*got soft -128" $(ECO_BUILD)/checks_1_2/latency/axi.log
 	@echo "eco-gate-axi: passes on the ECO's netlist and fails on release 1.2's"
 
 # The placement check reads the placed database, which the ECO leaves as it is.
