@@ -217,3 +217,31 @@ estimates.
      - 0
      - 0
      - 16,074 um2 of cells, 54.4%, 66.83 mW; SIGNOFF PASS with ``rebuilt``, release bars PASS, final checks 7 of 7
+   * - :doc:`eco_1_3` (first ECO, tie-high spare and all layers)
+     - working tree after 6d94949
+     - ECO and sign-off ``frozen``, ``equiv``
+     - +12.2 (flow, func SS)
+     - 0
+     - +20.4 (flow)
+     - 0
+     - 0
+     - ``cells_added`` 1 (the tie-high spare), 12 GDS layers changed
+   * - :doc:`eco_1_3` (ECO on M2 to M4, full ECO sign-off)
+     - 90fcf5b, working build
+     - sign-off of the ECO
+     - +19.8 (func SS)
+     - 0
+     - +19.9 (FF)
+     - 0
+     - 0
+     - 26 nets rerouted, 8 GDS layers changed, 66.83 mW; SIGNOFF PASS, final checks 6 of 6
+   * - :doc:`eco_1_3` (release 1.3, ``make signoff`` and ``--release``, clean clone)
+     - 47fdab5
+     - release sign-off of both
+     - +19.8 (func SS), both layouts
+     - 0
+     - +19.9 (FF), both layouts
+     - 0
+     - 0
+     - 16,074 um2 of cells, 54.4%, 66.83 mW, 26 nets rerouted, 8 GDS layers changed; SIGNOFF PASS
+       for both, release bars PASS for both, final checks 7 of 7 and 6 of 6

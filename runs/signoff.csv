@@ -15,3 +15,19 @@ pirita_fde,setup_slack_ns,0.019798
 pirita_fde,synth_cells,88338
 pirita_fde,timed_endpoints,76248
 pirita_fde,wire_length_um,449980
+pirita_fde_eco,bench_block_cycles,256
+pirita_fde_eco,bench_latency_cycles,1128
+pirita_fde_eco,bench_latency_spread_cycles,1
+pirita_fde_eco,cell_area_um2,16073.8
+pirita_fde_eco,core_area_um2,41264.3
+pirita_fde_eco,die_area_um2,42200.9
+pirita_fde_eco,excepted_endpoints,188
+pirita_fde_eco,exceptions,14
+pirita_fde_eco,hold_slack_ns,0.019904
+pirita_fde_eco,max_delays_ns,0.909
+pirita_fde_eco,period_ns,0.909
+pirita_fde_eco,power_mw,66.8293
+pirita_fde_eco,setup_slack_ns,0.019798
+pirita_fde_eco,synth_cells,88081
+pirita_fde_eco,timed_endpoints,76248
+pirita_fde_eco,wire_length_um,450182
