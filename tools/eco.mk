@@ -54,8 +54,8 @@ $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds $(call digest,eco-timing
 	  CORNER_NAME=$$corner CORNER_LIBS="$$([ $$corner = SS ] && echo '$(call corner_libs,SS)' || echo '$(call corner_libs,FF)')" \
 	    ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$@.new ECO_SDC=$(FUNC_SDC) \
 	    $(LAYPNR) -exit eco/eco_paths.tcl > $(ECO_REPORTS)/eco_paths_$$corner.txt 2>&1 \
-	    || (tail -20 $(ECO_REPORTS)/eco_paths_$$corner.txt; exit 1); \
-	  grep "^eco paths" $(ECO_REPORTS)/eco_paths_$$corner.txt; \
+	    || { tail -20 $(ECO_REPORTS)/eco_paths_$$corner.txt; exit 1; }; \
+	  grep "^eco paths" $(ECO_REPORTS)/eco_paths_$$corner.txt || exit 1; \
 	done
 	mv $@.new $@
 
