@@ -464,5 +464,10 @@ Failed or unchecked
   expected. Both were run again on the working build, whose databases equal the release build's,
   and passed, and ``eco-tests-1-2`` failed as it should with the RTL patch applied to its copy.
 
-The commits after 47fdab5 change only the documents, ``runs/`` and those two targets of the
-Makefile.
+- A review after the release run found that a failed path report through the spares at one corner
+  ended only a subshell, so ``make eco-timing`` would have passed without it. From 2bc8bac the step
+  stops, and a deliberate error in ``eco/eco_paths.tcl`` stops it. In the release run both reports
+  were written and read.
+
+The commits after 47fdab5 change only the documents, ``runs/``, those two targets of the Makefile
+and the failure handling of ``make eco-timing``.
