@@ -360,6 +360,12 @@ make signoff
      - both pass: the despread unit test and the bench's axi run fail on release 1.2's RTL, and
        the axi run passes on release 1.3's routed netlist and fails on release 1.2's
 
+The views of release 1.3 (``make eco-views``) put every pin at its table place and hold nothing
+above M7::
+
+  pins: 199 of 199 at their table places in build/eco/views/pirita_fde.lef
+  layer check: PASS, 6 files hold nothing above M7
+
 The excerpt ``runs/release_1_3_excerpt.txt`` holds selected lines of both sign-off reports. The
 final checks of release 1.3 read the same figures as release 1.2's: utilization 54.4% routed (the
 placement check reads the placed database, which the ECO does not change), SLVT 0%, M6 and M7 23.3%
