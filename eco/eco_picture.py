@@ -17,25 +17,20 @@ CELL_FRAME = 0x909090
 MARGIN_UM = 2.0
 
 
-def flat_regions(path, top, box):
+def flat_regions(path, top):
     layout = db.Layout()
     layout.read(str(path))
     cell = layout.cell(top)
     if cell is None:
         sys.exit(f"eco picture: {path} has no cell {top}")
-    dbu = layout.dbu
-    clip = db.Box(round(box.left / dbu), round(box.bottom / dbu), round(box.right / dbu), round(box.top / dbu)) \
-        if box else None
     regions = {}
     for name, number, _ in WIRES + [("boundary", BOUNDARY, 0)]:
         index = layout.find_layer(number, 0)
         if index is None:
             sys.exit(f"eco picture: {path} has no layer {number}/0")
-        iterator = db.RecursiveShapeIterator(layout, cell, index, clip) if clip else \
-            db.RecursiveShapeIterator(layout, cell, index)
-        regions[name] = db.Region(iterator)
+        regions[name] = db.Region(db.RecursiveShapeIterator(layout, cell, index))
         regions[name].merge()
-    return regions, dbu
+    return regions, layout.dbu
 
 
 def main():
@@ -49,8 +44,8 @@ def main():
     arguments = parser.parse_args()
 
     # the area of every difference, with a margin
-    base, dbu = flat_regions(arguments.base, arguments.top, None)
-    changed, _ = flat_regions(arguments.changed, arguments.top, None)
+    base, dbu = flat_regions(arguments.base, arguments.top)
+    changed, _ = flat_regions(arguments.changed, arguments.top)
     area = db.Box()
     for name, _, _ in WIRES:
         area += (base[name] ^ changed[name]).bbox()
