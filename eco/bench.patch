@@ -1,16 +1,32 @@
 --- a/tb/tb_pirita_fde.sv
 +++ b/tb/tb_pirita_fde.sv
-@@ -471,6 +471,9 @@
+@@ -266,6 +266,7 @@
+   longint core_cycle;
+   int expect_index;
+   bit monitor_on;
++  bit core_released;
+   bit skipping;
+   int skip_line;
+   bit cut_open;
+@@ -471,6 +472,9 @@
      end else if (monitor_on && sb_frame_end) begin
        check_abort_marker();
      end
-+    if (monitor_on && sb_valid && sb_soft == 8'h80) begin
++    if (core_released && sb_valid && sb_soft == 8'h80) begin
 +      fail("soft bit 0x80 on the east port");
 +    end
      if (monitor_on && sb_frame_end) begin
        frame_end_count++;
        frame_end_phase_pending[int'((core_cycle - 1) % 2)] = 1'b1;
-@@ -875,7 +878,7 @@
+@@ -834,6 +838,7 @@
+     valid_since_core_reset = 0;
+     expect_index = 0;
+     monitor_on = 1'b0;
++    core_released = 1'b0;
+     skipping = 1'b0;
+     skip_line = 0;
+     cut_open = 1'b0;
+@@ -875,7 +880,7 @@
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 0.909;
      end
@@ -19,6 +35,14 @@
      $readmemh({directory, "config.hex"}, config_words);
      $readmemh({directory, "afe.hex"}, afe_words);
      $readmemh({directory, "expect.hex"}, expect_entries);
+@@ -907,6 +912,7 @@
+       begin
+         @(negedge clk_core);
+         rst_core_n = 1'b1;
++        core_released = 1'b1;
+       end
+       begin
+         @(negedge clk_axi);
 --- a/tests/cases/bench_axi.json
 +++ b/tests/cases/bench_axi.json
 @@ -19,7 +19,13 @@
