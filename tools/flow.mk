@@ -9,8 +9,13 @@ PLATFORM_STAMP = $(PLATFORM_DIR)/derived.stamp
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/pirita_fde.v
 FLOW_WORK = $(BUILD)/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pirita_fde/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pirita_fde/base
+
+# layout variant: the base, or another outline of the same design with a configuration of its own
+LAYOUT_VARIANT ?= base
+LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pirita_fde/$(LAYOUT_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pirita_fde/$(LAYOUT_VARIANT)
 MACRO_NAMES = fakeram7_256x32 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
 
 # derived seven-layer platform
@@ -39,8 +44,8 @@ ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # tree builder spends skew on timing without the bound. After the detailed route, laypnr repairs setup and hold
 # on the extracted wires (post_detail_route.tcl).
 LAYPNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 25
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-  PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/$(LAYOUT_CONFIG) \
+  FLOW_VARIANT=$(LAYOUT_VARIANT) PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ORFS_DONT_USE)" CTS_ARGS="$(LAYPNR_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/post_detail_route.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(addprefix -o $(PROJECT_ROOT)/,$(FLOW_STAGE_SCRIPTS))
@@ -51,11 +56,11 @@ FLOW_REPORT_SCRIPTS = eco.tcl final_timing.tcl report_timing.tcl check_placement
   write_def.tcl write_netlist.tcl clock_slew.tcl
 FLOW_STAGE_SCRIPTS = $(filter-out $(addprefix flow/,$(FLOW_REPORT_SCRIPTS)),$(wildcard flow/*.tcl))
 
-$(FLOW_RESULTS)/netlist.stamp: $(SYNTH_NETLIST) $(call digest,layout,$(FUNC_SDC) $(CROSSING_SDC) flow/config.mk \
-  $(FLOW_STAGE_SCRIPTS) $(PIN_TABLE) tools/flow.mk tools/post_detail_route.tcl)
+$(FLOW_RESULTS)/netlist.stamp: $(LAYOUT_NETLIST) $(call digest,layout-$(LAYOUT_VARIANT),$(FUNC_SDC) $(CROSSING_SDC) \
+  $(sort flow/config.mk $(LAYOUT_CONFIG)) $(FLOW_STAGE_SCRIPTS) $(PIN_TABLE) tools/flow.mk tools/post_detail_route.tcl)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[1-6]_*
-	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(CROSSING_SDC) $(FLOW_RESULTS)/
 	touch $@
