@@ -18,6 +18,19 @@ refresh_digest = $(shell mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
   { [ -e $(1) ] || touch -r "$$(ls -t $(2) | head -1)" $(1).new; } && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); } || rm -f $(1).new $(1); echo $(1))
 
+# settings of the own checks that a derivative's layout configuration gives: the bump grid's offset from the
+# die corner, the outline's aspect range and largest area, the planned utilization and the AXI pins' reach
+layout_setting = $(or $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_CONFIG)),$(2))
+BUMP_OFFSET = $(call layout_setting,BUMP_OFFSET,20 20)
+OUTLINE_ASPECT = $(call layout_setting,OUTLINE_ASPECT,1.95 2.05)
+OUTLINE_MAX_AREA = $(call layout_setting,OUTLINE_MAX_AREA,)
+PLANNED_UTILIZATION = $(call layout_setting,PLANNED_UTILIZATION,52)
+AXI_REACH = $(call layout_setting,AXI_REACH,45)
+export BUMP_OFFSET OUTLINE_ASPECT PLANNED_UTILIZATION AXI_REACH
+ifneq ($(OUTLINE_MAX_AREA),)
+export OUTLINE_MAX_AREA
+endif
+
 include tools/flow.mk
 include tools/reset_sim.mk
 
@@ -50,10 +63,10 @@ early: $(FLOW_RESULTS)/3_place.def
 checks: $(FLOW_RESULTS)/3_place.def placement-check
 	python3 flow/check_layers.py $(PLATFORM_DIR) --config flow/config.mk --def $<
 	python3 flow/check_pins.py $(PIN_TABLE) --def $<
-	python3 flow/bump_sources.py $< --check $(SIGNOFF_CONFIG)
+	python3 flow/bump_sources.py $< --check $(SIGNOFF_CONFIG) --offset $(BUMP_OFFSET)
 
 # continuous integration: a clean build, every step runs, and the summary counts them
-CI_STEPS = bench unit reset-sim place equivalence early checks eco-unit eco-vectors eco-bench
+CI_STEPS = bench unit reset-sim place equivalence early checks eco-unit eco-vectors eco-bench compact-checks
 
 ci: clean
 	@passed=0; failed=0; \
@@ -65,8 +78,8 @@ ci: clean
 	test $$failed -eq 0
 
 # sign-off: a clean build to GDS, the hand-off views, the whole sign-off run in both modes, then the project's
-# own checks, for the base and then for the metal-only ECO on the base's routed database, whose new tests must
-# also fail on release 1.2
+# own checks, for the base, for the metal-only ECO on the base's routed database, whose new tests must also
+# fail on release 1.2, and for the compact derivative
 # Each step goes on when an earlier one fails, so that one call gives every figure. The sign-off runs write their
 # figures to runs/signoff.csv, and the console of each step is kept in build/signoff_console for the run record.
 SIGNOFF_CONSOLE = $(BUILD)/signoff_console
@@ -97,6 +110,7 @@ signoff: clean
 	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
 	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
 	done; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -119,7 +133,7 @@ layout-picture: $(if $(filter $(FLOW_RESULTS)/6_final.def,$(LAYOUT_DEF)),gds)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence $(BUILD)/views $(BUILD)/checks \
-	  $(BUILD)/eco $(SIGNOFF_CONSOLE)
+	  $(BUILD)/eco $(BUILD)/compact $(SIGNOFF_CONSOLE)
 
 include checks.mk
 
@@ -250,13 +264,15 @@ pin-table: $(VIEWS_DIR)/pirita_fde.lef
 include tools/views.mk
 
 # spare cluster table of the integration notes, from the log of the global placement stage, with the spares
-# that the metal-only ECO of release 1.3 uses
+# that the metal-only ECO of release 1.3 uses, and the compact derivative's clusters after the base's
 SPARE_TABLE_SOURCE =
 
 .PHONY: spare-table
 spare-table:
 	python3 flow/spare_table.py $(FLOW_LOGS)/3_3_place_gp.log -o doc/integration_spares.rst --source "$(SPARE_TABLE_SOURCE)" \
-	  --used $(FLOW_WORK)/logs/asap7/pirita_fde/eco_1_3/6_0_eco.log --release "release 1.3"
+	  --used $(FLOW_WORK)/logs/asap7/pirita_fde/eco_1_3/6_0_eco.log --release "release 1.3" \
+	  --also "The compact derivative places its own 48 clusters by the same rule:" \
+	  $(FLOW_WORK)/logs/asap7/pirita_fde/$(COMPACT_VARIANT)/3_3_place_gp.log
 
 # hand-off views kept in the repository
 # The abstract and the timing models of a release are committed in views/, where chip integration takes them,
@@ -380,3 +396,61 @@ eco-gate-axi: $(ECO_RESULTS)/6_final.gds $(ECO_SOURCE)/design.json
 eco-final-checks: $(ECO_RESULTS)/6_final.spef $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory final-checks $(ECO_CHECKS) \
 	  FINAL_CHECKS="layout-checks layer-check clock-slew scan-shift gate-latency ir-workload"
+
+# compact derivative
+# Release 1.3's function on a smaller outline: the synthesis of the patched sources, placed and routed as a flow
+# variant with a floorplan configuration, pin table and bump offset of its own. Every base target runs on it as
+# compact-TARGET.
+COMPACT_CONFIG = signoff/pirita_fde_compact.toml
+COMPACT_VARIANT = compact
+COMPACT_BUILD = $(BUILD)/compact
+COMPACT_LAYOUT = LAYOUT_VARIANT=$(COMPACT_VARIANT) LAYOUT_CONFIG=flow/compact/config.mk \
+  LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) PIN_TABLE=flow/compact/pins.csv SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+  VIEWS_DIR=$(COMPACT_BUILD)/views CHECK_DIR=$(COMPACT_BUILD)/checks/'$$(CHECK_STAGE)' CHECK_NAME=compact \
+  CHECK_BENCH="$(ECO_SOURCE_DIR)/tb/tb_axi_master.sv $(ECO_SOURCE_DIR)/tb/tb_pirita_fde.sv" \
+  IR_WORKLOAD_TABLE=$(BUILD)/signoff/pirita_fde_compact/power/instances.tsv
+
+compact-%: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory $* $(COMPACT_LAYOUT)
+
+# the derivative alone: its layout, views and own checks, and its sign-off
+COMPACT_SIGNOFF_STEPS = compact-routed-timing compact-views compact-macro-clock
+
+.PHONY: compact-signoff
+compact-signoff:
+	mkdir -p $(SIGNOFF_CONSOLE)
+	status=0; \
+	$(MAKE) --no-print-directory eco-synth > $(SIGNOFF_CONSOLE)/compact-synth.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_CONSOLE)/compact-synth.txt; \
+	for step in $(COMPACT_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
+	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
+	done; \
+	signoff run $(COMPACT_CONFIG) -j 4 --record > $(SIGNOFF_CONSOLE)/compact-signoff.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_CONSOLE)/compact-signoff.txt; \
+	$(MAKE) --no-print-directory compact-final-checks > $(SIGNOFF_CONSOLE)/compact-final-checks.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_CONSOLE)/compact-final-checks.txt; \
+	echo "make compact-signoff: exit $$status"; \
+	exit $$status
+
+# The derivative's abstract and timing models are committed in views/compact/.
+COMPACT_COMMITTED_VIEWS = views/compact/pirita_fde.lef $(foreach corner,$(VIEWS_CORNERS),views/compact/pirita_fde_$(corner).lib)
+
+.PHONY: commit-compact-views
+commit-compact-views: compact-views
+	mkdir -p views/compact
+	cp $(COMPACT_BUILD)/views/pirita_fde.lef views/compact/
+	$(foreach corner,$(VIEWS_CORNERS),cp $(COMPACT_BUILD)/views/liberty/pirita_fde_$(corner).lib views/compact/;)
+	sha256sum $(COMPACT_COMMITTED_VIEWS)
+
+# bump sources of the derivative's configuration, from its routed DEF
+.PHONY: compact-bump-sources
+compact-bump-sources: compact-gds
+	python3 flow/bump_sources.py $(FLOW_WORK)/results/asap7/pirita_fde/$(COMPACT_VARIANT)/6_final.def \
+	  --offset $(shell sed -n 's/^export BUMP_OFFSET = //p' flow/compact/config.mk)
+
+# picture of the derivative's routed layout, drawn as the base's
+.PHONY: compact-layout-picture
+compact-layout-picture: compact-gds
+	python3 flow/layout_picture.py $(FLOW_WORK)/results/asap7/pirita_fde/$(COMPACT_VARIANT)/6_final.def \
+	  doc/layout_compact.png --lef $(LAYOUT_LEFS)

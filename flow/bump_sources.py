@@ -4,7 +4,6 @@ import re
 import sys
 
 PITCH = 40.0
-FIRST = 20.0
 LANDING = 10.0
 LAYER = "M7"
 
@@ -34,14 +33,14 @@ def read_def(path):
     return die, straps
 
 
-def sources(die, straps):
+def sources(die, straps, first):
     x0, y0, x1, y1 = die
     found = {"VDD": [], "VSS": []}
     column = 0
-    x = x0 + FIRST
+    x = x0 + first[0]
     while x <= x1 - LANDING / 2:
         row = 0
-        y = y0 + FIRST
+        y = y0 + first[1]
         while y <= y1 - LANDING / 2:
             rail = "VDD" if (column + row) % 2 == 0 else "VSS"
             for strap, (low, high) in straps.get(rail, []):
@@ -61,9 +60,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--check", metavar="TOML", help="fail unless the configuration holds these sources")
+    parser.add_argument("--offset", nargs=2, type=float, default=(20.0, 20.0), metavar=("X", "Y"),
+                        help="centre of the first bump from the die corner, um")
     arguments = parser.parse_args()
+    if min(arguments.offset) < LANDING / 2:
+        sys.exit("bump sources: an offset of %g um puts the first landing off the die" % min(arguments.offset))
     die, straps = read_def(arguments.def_file)
-    found = sources(die, straps)
+    found = sources(die, straps, arguments.offset)
     lines = []
     for rail in ("VDD", "VSS"):
         if not found[rail]:

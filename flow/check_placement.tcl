@@ -30,8 +30,30 @@ set core_y1 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
 set core [$block getCoreArea]
 
 # outline and utilization
+# A derivative layout gives its own aspect range, largest die and planned utilization in the environment.
+set aspect_range {1.95 2.05}
+set largest_die {}
+set planned 52.0
+if {[info exists ::env(OUTLINE_ASPECT)]} {
+  set aspect_range $::env(OUTLINE_ASPECT)
+}
+if {[info exists ::env(OUTLINE_MAX_AREA)]} {
+  set largest_die $::env(OUTLINE_MAX_AREA)
+}
+if {[info exists ::env(PLANNED_UTILIZATION)]} {
+  set planned $::env(PLANNED_UTILIZATION)
+}
+lassign $aspect_range aspect_min aspect_max
 set aspect [expr {$die_width / $die_height}]
-verdict outline [expr {abs($aspect - 2.0) < 0.05}] [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
+set die_area [expr {$die_width * $die_height}]
+set outline_ok [expr {$aspect >= $aspect_min - 1e-6 && $aspect <= $aspect_max + 1e-6}]
+set outline_text [format "die %.2f x %.2f um, aspect %.3f within %s to %s" $die_width $die_height $aspect \
+  $aspect_min $aspect_max]
+if {$largest_die ne ""} {
+  set outline_ok [expr {$outline_ok && $die_area <= $largest_die}]
+  append outline_text [format ", %.0f um2 of at most %s" $die_area $largest_die]
+}
+verdict outline $outline_ok $outline_text
 
 set used 0.0
 set macros {}
@@ -48,8 +70,8 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-# The 52% target is measured after placement, so a routed database, which holds the tree, the repair buffers
-# and the fill, only reports its figure.
+# The planned figure is measured after placement, so a routed database, which holds the tree, the repair
+# buffers and the fill, only reports its figure.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
 set routed 0
@@ -60,11 +82,11 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  puts [format "INFO  utilization: %.1f%% of %.0f um2 (cells, taps and macros) after routing, target 52%% after placement" \
-    $utilization $core_area]
+  puts [format "INFO  utilization: %.1f%% of %.0f um2 (cells, taps and macros) after routing, target %g%% after placement" \
+    $utilization $core_area $planned]
 } else {
-  verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-    [format "%.1f%% of %.0f um2 (cells, taps and macros), target 52%%" $utilization $core_area]
+  verdict utilization [expr {abs($utilization - $planned) <= 2.0}] \
+    [format "%.1f%% of %.0f um2 (cells, taps and macros), target %g%%" $utilization $core_area $planned]
 }
 
 # threshold voltage share
@@ -179,18 +201,22 @@ verdict pin_sides [expr {![llength $misplaced] && ![llength $unmatched]}] \
   "[llength [$block getBTerms]] ports by interface edge[expr {[llength $misplaced] ? ", off side or layer: [lrange $misplaced 0 4]" : ""}][expr {[llength $unmatched] ? ", of no interface: $unmatched" : ""}]"
 
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set axi_reach 45
+if {[info exists ::env(AXI_REACH)]} {
+  set axi_reach $::env(AXI_REACH)
+}
 set far 0
 foreach bterm [$block getBTerms] {
   if {[string match s_axi_* [$bterm getName]]} {
     foreach pin [$bterm getBPins] {
       set box [$pin getBBox]
-      if {abs(([$box xMin] + [$box xMax]) / 2 - $middle) > 45 * $dbu} {
+      if {abs(([$box xMin] + [$box xMax]) / 2 - $middle) > $axi_reach * $dbu} {
         incr far
       }
     }
   }
 }
-verdict axi_middle [expr {$far == 0}] "$far AXI pins further than 45 um from the middle of the north edge"
+verdict axi_middle [expr {$far == 0}] "$far AXI pins further than $axi_reach um from the middle of the north edge"
 
 # routing layers
 set above {}

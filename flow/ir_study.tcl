@@ -132,22 +132,26 @@ dict for {name power} $applied {
 set total [expr {$cell_total + $sram_total}]
 
 # bump landings
-# A 40 um checkerboard starts 20 um inside the die corner. Each 10 um landing feeds only its own rail's M7
-# straps, so each rail gets a source file of its own bumps.
+# A 40 um checkerboard starts 20 um inside the die corner, or at BUMP_OFFSET. Each 10 um landing feeds only its
+# own rail's M7 straps, so each rail gets a source file of its own bumps.
 set die [$block getDieArea]
 set die_x0 [expr {[$die xMin] / double($dbu)}]
 set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set pitch 40.0
-set first 20.0
+set first_x 20.0
+set first_y 20.0
+if {[info exists ::env(BUMP_OFFSET)]} {
+  lassign $::env(BUMP_OFFSET) first_x first_y
+}
 set landing 10.0
 set files [dict create VDD [open $report_dir/VDD.vsrc w] VSS [open $report_dir/VSS.vsrc w]]
 set bump_count [dict create VDD 0 VSS 0]
 set column 0
-for {set x [expr {$die_x0 + $first}]} {$x <= $die_x1 - $landing / 2} {set x [expr {$x + $pitch}]} {
+for {set x [expr {$die_x0 + $first_x}]} {$x <= $die_x1 - $landing / 2} {set x [expr {$x + $pitch}]} {
   set row 0
-  for {set y [expr {$die_y0 + $first}]} {$y <= $die_y1 - $landing / 2} {set y [expr {$y + $pitch}]} {
+  for {set y [expr {$die_y0 + $first_y}]} {$y <= $die_y1 - $landing / 2} {set y [expr {$y + $pitch}]} {
     set rail [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set volts [expr {$rail eq "VDD" ? $supply : 0.0}]
     puts [dict get $files $rail] [format "%.3f, %.3f, %.3f, %.3f" $x $y $landing $volts]

@@ -2,6 +2,9 @@
 # Every pin is placed before the flow's pin placer runs, so that it has none left to move. A port without a row,
 # or a row without a port, stops the stage, because the placer would otherwise put that pin anywhere.
 set table [file join [file dirname [info script]] pins.csv]
+if {[info exists ::env(PIN_PLACES)]} {
+  set table $::env(PIN_PLACES)
+}
 set file [open $table]
 set rows [lrange [split [string trim [read $file]] "\n"] 2 end]
 close $file

@@ -31,6 +31,9 @@ set ::spare_mix {
 }
 set cluster_count 48
 set cluster_pitch 25.0
+if {[info exists ::env(SPARE_CLUSTER_PITCH)]} {
+  set cluster_pitch $::env(SPARE_CLUSTER_PITCH)
+}
 set tile_size 12.5
 set tie_fanout 16
 set egress_units {u_despread}

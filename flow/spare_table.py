@@ -22,19 +22,10 @@ def used_spares(path):
     return used
 
 
-def main():
-    parser = argparse.ArgumentParser(description="table of the spare clusters from the global placement log")
-    parser.add_argument("log", type=Path)
-    parser.add_argument("-o", "--output", type=Path, required=True)
-    parser.add_argument("--source", default="", help="the run that the log comes from, for the file's first line")
-    parser.add_argument("--used", type=Path, help="log of an ECO whose rewired spares the table marks")
-    parser.add_argument("--release", default="", help="the release that the ECO makes, for the marks")
-    arguments = parser.parse_args()
-    used = used_spares(arguments.used) if arguments.used else {}
-
+def read_clusters(log, used):
     rows = []
     summary = None
-    for line in arguments.log.read_text().splitlines():
+    for line in log.read_text().splitlines():
         if not line.startswith("spare cells:"):
             continue
         match = CLUSTER.match(line)
@@ -59,7 +50,23 @@ def main():
         summary = match.groups()
     if not rows or summary is None or int(summary[0]) != len(rows):
         sys.exit("spare_table: %d clusters and %s summary in %s" % (len(rows), "a" if summary else "no",
-                                                                   arguments.log))
+                                                                   log))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="table of the spare clusters from the global placement log")
+    parser.add_argument("log", type=Path)
+    parser.add_argument("-o", "--output", type=Path, required=True)
+    parser.add_argument("--source", default="", help="the run that the log comes from, for the file's first line")
+    parser.add_argument("--used", type=Path, help="log of an ECO whose rewired spares the table marks")
+    parser.add_argument("--release", default="", help="the release that the ECO makes, for the marks")
+    parser.add_argument("--also", nargs=2, action="append", default=[], metavar=("TITLE", "LOG"),
+                        help="a further layout's global placement log, tabled after the first under its title")
+    arguments = parser.parse_args()
+    used = used_spares(arguments.used) if arguments.used else {}
+
+    rows = read_clusters(arguments.log, used)
     unknown = set(used) - {row[0] for row in rows}
     if unknown:
         sys.exit("spare_table: the ECO log names clusters that the placement log lacks: %s" % ", ".join(sorted(unknown)))
@@ -76,6 +83,14 @@ def main():
                  for index, value in enumerate(row)]
         lines.append("   * - " + cells[0])
         lines.extend(("     - " + cell).rstrip() for cell in cells[1:])
+    for title, log in arguments.also:
+        lines.extend(["", title, "", ".. list-table::", "   :header-rows: 1", "   :widths: 12 10 10 30 38", ""])
+        plain_header = header[:5]
+        for row in [plain_header] + read_clusters(Path(log), {}):
+            cells = [("``%s``" % value if index in (0, 4) and row is not plain_header else str(value))
+                     for index, value in enumerate(row)]
+            lines.append("   * - " + cells[0])
+            lines.extend(("     - " + cell).rstrip() for cell in cells[1:])
     arguments.output.write_text("\n".join(lines) + "\n")
     count = sum(len(numbers) for kinds in used.values() for numbers in kinds.values())
     print("spare table: %s, %d clusters, %d spare cells marked as used" % (arguments.output, len(rows), count))
