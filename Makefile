@@ -257,9 +257,10 @@ $(VIEWS_REPORTS)/pin_check.txt: $(VIEWS_DIR)/pirita_fde.lef $(call digest,pin-ch
 
 # pin table of the integration notes, from the abstract
 PIN_TABLE_SOURCE =
+PIN_TABLE_DOC = doc/integration_pins.rst
 
 pin-table: $(VIEWS_DIR)/pirita_fde.lef
-	python3 flow/pin_table.py $< -o doc/integration_pins.rst --source "$(PIN_TABLE_SOURCE)"
+	python3 flow/pin_table.py $< -o $(PIN_TABLE_DOC) --source "$(PIN_TABLE_SOURCE)"
 
 include tools/views.mk
 
@@ -408,7 +409,8 @@ COMPACT_LAYOUT = LAYOUT_VARIANT=$(COMPACT_VARIANT) LAYOUT_CONFIG=flow/compact/co
   LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) PIN_TABLE=flow/compact/pins.csv SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
   VIEWS_DIR=$(COMPACT_BUILD)/views CHECK_DIR=$(COMPACT_BUILD)/checks/'$$(CHECK_STAGE)' CHECK_NAME=compact \
   CHECK_BENCH="$(ECO_SOURCE_DIR)/tb/tb_axi_master.sv $(ECO_SOURCE_DIR)/tb/tb_pirita_fde.sv" \
-  IR_WORKLOAD_TABLE=$(BUILD)/signoff/pirita_fde_compact/power/instances.tsv
+  IR_WORKLOAD_TABLE=$(BUILD)/signoff/pirita_fde_compact/power/instances.tsv \
+  PIN_TABLE_DOC=doc/integration_pins_compact.rst
 
 compact-%: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory $* $(COMPACT_LAYOUT)
