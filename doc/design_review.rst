@@ -2,11 +2,14 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before any RTL was written, by reviewers who
-had no part in it. Each finding below was worked as a concrete case and is kept with its fix and
-the test or run that covers it. Findings R1 to R11 come from the first review and C1 to C4 from the
-second, P1 and P2 from the review of release 1.0, and P3 and P4 from that of release 1.1. Every
-covering test and check named below was run on release 1.2 (commit eb0d80c) and passes, the ``ir``
-check of R9 included (1.49% and 1.54%). The records, those of earlier runs included, are in ``runs/``.
+had no part in it. Each finding below was worked as a concrete case and is kept with its fix and the
+test or run that covers it. Findings R1 to R11 come from the first review and C1 to C4 from the
+second, P1 and P2 from the review of release 1.0, P3 and P4 from that of release 1.1, and D1 to D9
+from the review of the compact derivative's requirements and floorplan before its first detailed
+route. Every covering test and check named below was run on release 1.2 (commit eb0d80c) and passes,
+the ``ir`` check of R9 included (1.49% and 1.54%), and those of D1 to D9 on the compact derivative
+of commit 0623e8c (``runs/compact_2_0.rst``). The records, those of earlier runs included, are in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +162,70 @@ check of R9 included (1.49% and 1.54%). The records, those of earlier runs inclu
      - SRAM unit test, shared-gate cases with clock-edge counts at every macro (they fail with the
        gate held open or the write clock left ungated); FFT and IFFT edge counts; sign-off
        ``electrical``.
+   * - D1
+     - At a density of 0.76 the egress region (41.04 um wide) holds about 2,250 um\ :sup:`2` of
+       free rows for about 1,950 um\ :sup:`2` of cells at the block's unit shares, so it needs a
+       local density of 0.87, 315 um\ :sup:`2` more than the target allows.
+     - serious
+     - None in the regions. They place the macros only and bound no cells, so the egress logic
+       spreads into the IFFT's part of the middle band, where the IFFT's region runs at about 0.57.
+       Widening the die by one 2.16 um step would break the 36,000 um\ :sup:`2` limit.
+     - Global route overflow and the congestion map of the derivative, its routed DRC and setup
+       at SS (``runs/compact_2_0.rst``).
+   * - D2
+     - Clock trees, hold repair and routing added 9.4% of cell area in the block. The same growth
+       takes the derivative from 60% to about 64% and the coefficient region to 0.82.
+     - moderate
+     - The planned utilization of 60% holds after placement, as the block's 52% did, and the
+       routed database only reports its figure. The growth is judged by the routed congestion
+       and timing.
+     - Own layout check on the placed database (``utilization``), routed DRC and setup at SS.
+   * - D3
+     - Region widths of 73.4 and 41.1 um are off the 2.16 um grid, which would move the IFFT and
+       reorder macros off the M5 pin-track rule.
+     - minor
+     - No fault: the widths are 73.44 and 41.04 um (34 and 19 steps), printed to one decimal, and
+       the core width of 265.68 um is 123 steps, so every region edge is on the grid.
+     - Macro placement log of the derivative, routed DRC.
+   * - D4
+     - The middle band shrinks from 57.1 to 45.8 um while the macro rows keep their dense M6
+       pitch, so M6 straps per micron of height rise about 3.6% and the block's 24% could reach
+       the 25% limit.
+     - moderate
+     - The share is measured rather than assumed: 23.8% of M6 and 24.0% of M7 on the placed grid
+       of the derivative.
+     - Own layout check ``track_share_M6`` and ``track_share_M7`` on the routed database.
+   * - D5
+     - With the block's 20 um bump offset the fourth bump row lands above the 133.92 um die, which
+       leaves three rows, the case that gave a 3.6% drop in release 1.0.
+     - moderate
+     - The lattice offset (13.92, 6.96 um) is a setting of the derivative (``BUMP_OFFSET`` in
+       ``flow/compact/config.mk``), taken by the drop studies, the bump sources and their check,
+       and stated in ``doc/integration.rst`` as a requirement on the chip floorplan.
+     - Sign-off ``ir`` and own ``ir-workload``, and ``flow/bump_sources.py --check`` in
+       ``make compact-checks``.
+   * - D6
+     - The latency requirement reads "constant", while the block allows one cycle of spread from
+       the clock crossing.
+     - minor
+     - The requirement is 1,128 cycles with a spread of at most one cycle, the bench's limits.
+     - ``test=workload`` on the routed netlist (``gate-latency``) and the sign-off's bench goals.
+   * - D7
+     - Hold at TT is required, but the routed repair reads only the slow and fast parasitics.
+     - minor
+     - The sign-off times hold at SS, TT and FF on its own extraction, so TT is checked where it
+       is signed off.
+     - Sign-off ``timing`` at the three corners.
+   * - D8
+     - The die limit is given as 36,000 um\ :sup:`2` and as 85% of 42,201 um\ :sup:`2`
+       (35,871 um\ :sup:`2`), and an outline between the two passes one and fails the other.
+     - minor
+     - The die of 35,869 um\ :sup:`2` passes both. The sign-off goal is 36,000 um\ :sup:`2`.
+     - Sign-off goal ``die_area_um2`` and the own ``outline`` check.
+   * - D9
+     - Scaling every pin to its share of the edge puts ``clk_core`` 0.86 um east of the middle of
+       the south edge, where the rule has no tolerance.
+     - minor
+     - ``flow/compact/scale_pins.py --middle clk_core`` places it on the M5 track nearest the
+       middle (12 nm east of it). The scan pins beside it keep their order.
+     - Own pin check on the derivative's pin table.

@@ -96,6 +96,74 @@ in ``views/eco_1_3/`` (``make commit-eco-views``). The DEF, GDS, netlist and SPE
 written by ``make metal-eco`` and ``make eco-views`` into ``build/flow/results/asap7/pirita_fde/eco_1_3/``
 and ``build/eco/views/``.
 
+Compact derivative
+------------------
+
+Release 2.0 is the compact derivative: the function, ports, clocks, modes, port budgets and
+registers of release 1.3 on a smaller die for a second part. The chip integrates it as a block of
+its own, ``pirita_fde`` again, from the views in ``views/compact/`` (``make commit-compact-views``).
+Its DEF, GDS, netlist and SPEF are written by ``make compact-gds`` and ``make compact-views`` into
+``build/flow/results/asap7/pirita_fde/compact/`` and ``build/compact/views/``. What differs for the
+chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.3
+     - compact derivative
+   * - die, origin at the lower left corner
+     - 290.52 x 145.26 um
+     - 267.84 x 133.92 um (35,869 um\ :sup:`2`)
+   * - core
+     - 1.08 to 289.44 um by 1.08 to 144.18 um
+     - 1.08 to 266.76 um by 1.08 to 132.84 um
+   * - first bump from the die corner
+     - (20, 20) um
+     - (13.92, 6.96) um
+   * - bumps on the die
+     - 7 columns, 4 rows, 14 of each rail
+     - 7 columns, 4 rows, 14 of each rail
+   * - M7 supply straps in the abstract
+     - 90 VDD, 90 VSS
+     - 83 VDD, 83 VSS
+   * - sign-off sources (``[power]``)
+     - 132 VDD, 134 VSS points
+     - 105 VDD, 126 VSS points
+   * - pin table
+     - ``flow/pins.csv``
+     - ``flow/compact/pins.csv``
+   * - abstract and timing models
+     - ``views/pirita_fde.lef``, ``views/eco_1_3/``
+     - ``views/compact/``
+
+The bump lattice offset is a requirement on the chip floorplan: the chip must place its 40 um
+checkerboard of 10 um landings with the first bump (VDD) 13.92 um east and 6.96 um north of the
+block's lower left corner, so that all 28 landings lie on the die and on their own rail's M7
+straps. With the block's 20 um offset only three rows fit, and the sources of
+``signoff/pirita_fde_compact.toml`` no longer match. The straps of a rail end up to 2.8 um inside
+the core, so a landing in the top or bottom row feeds them over about 8 of its 10 um, as in the
+block's fourth row. The sign-off reads a static drop of 1.67% on VDD and 1.54% on VSS, and the
+final check ``ir-workload`` 1.79% and 1.65% (``runs/compact_2_0.rst``).
+
+Every signal pin keeps its edge, layer and order. ``flow/compact/scale_pins.py`` places each at the
+same share of its edge as in the block, on the nearest free pin track, so the chip's routes to the
+pins shorten by the same share. The AXI pins lie within 37 um of the middle of the north edge and
+``clk_core`` 12 nm east of the middle of the south edge. ``make compact-views`` holds the built
+abstract to ``flow/compact/pins.csv`` to the nanometre, as ``make views`` does for the block. The
+derivative's pins, from its abstract (``make compact-pin-table``):
+
+.. include:: integration_pins_compact.rst
+
+The port budgets and the boundary constraints are those of the block, and the reference registers
+are written with the derivative's views. The derivative's clock arrivals at its registers differ
+from the block's (SS: 336 ps on ``clk_core``, 358 ps on ``clk_axi``, 159 ps on ``clk_afe``), so the
+chip takes them from the derivative's views. Its 48 spare clusters follow the block's rule, 23 um
+apart instead of 25 um, and are listed after the block's in the spare table below. Legalization
+spread a cluster's cells up to 33 um from the place listed there, against 15.6 um in the block,
+so an ECO script finds the derivative's spares by name and not by the table.
+
 Outline
 -------
 
@@ -142,7 +210,8 @@ three ``NOR2x1``, two each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
 cluster's tie cells ``spare_NN_tie_I`` and their outputs are open. The spare flops are on the clock
 tree, on the clock named below, and on no scan chain. The mix, the placement rule and the clocking
 are in the floorplan part of :doc:`plan`. The table is generated from the log of the global
-placement stage and the log of the ECO of release 1.3, whose spares it marks (``make spare-table``).
+placement stage and the log of the ECO of release 1.3, whose spares it marks, with the compact
+derivative's clusters after the block's (``make spare-table``).
 The places are those of the cluster's first cell before legalization: the cells of a cluster lie
 within 15 um of its centre.
 

@@ -572,6 +572,122 @@ layer set and the extraction rules, with no other change. The flow routes on M1 
 ``flow/check_layers.py`` holds the derived files, the DEF and the GDS to nothing on M8, M9 or their
 vias.
 
+Compact derivative
+------------------
+
+The compact derivative puts the function of release 1.3 on a smaller die for a second, cost-reduced
+part. Its ports, clocks, modes, port budgets and registers are those of the block, and so is its
+netlist source: the synthesis of the patched sources of release 1.3 at W = 9 with the block's
+synthesis and scan settings. Only the layout differs. It is built as the flow variant ``compact``
+from ``flow/compact/config.mk`` and signed off with ``signoff/pirita_fde_compact.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requirement
+     - value
+   * - die
+     - at most 36,000 um\ :sup:`2` (85% of 42,201 um\ :sup:`2`), long side west to east, aspect
+       1.6:1 to 2:1
+   * - timing
+     - setup >= 0 at SS in ``func`` and ``shift``, hold >= 0 at SS, TT and FF, the block's port
+       budgets and clock-path slew
+   * - latency and throughput
+     - 1,128 core cycles, constant within one cycle, on the routed netlist, and one block every
+       256 cycles
+   * - static drop
+     - at most 2.5% per rail, in the sign-off and in ``ir-workload``
+   * - grid
+     - M6 and M7 straps at most 25% of their tracks inside the block, M1 to M7 only
+   * - cells
+     - SLVT at most 25% of the cell instances
+   * - workload power
+     - at most 68.2 mW (release 1.3's 66.83 mW plus 2%)
+   * - pins
+     - the sides and order of ``flow/pins.csv``, AXI within 40 um of the middle of the north
+       edge, ``clk_core`` at the middle of the south edge
+   * - bumps
+     - the chip's 40 um checkerboard of 10 um landings, each wholly on the die and on its own
+       rail's M7 straps
+   * - spare cells
+     - the 48 clusters of release 1.2, each on its unit's nearest register clock, on no chain
+
+Outline
+~~~~~~~
+
+Placement of release 1.3's netlist holds 14,690 um\ :sup:`2` of movable cells, and macros and taps
+take 6,400 um\ :sup:`2` of the core. On a core of 35,000 um\ :sup:`2` that is 60% utilization
+after placement, the derivative's planned figure, which the own layout check holds to within two
+points. Three causes then fix the outline. The macros stand in one row along each long edge, 206 um
+of macro row with their channels and halos, and the coefficient unit needs its logic area beside
+its banks, so the width must leave room beyond the macro rows. The chip's bumps need whole landings
+on the die, four rows of 10 um landings at a 40 um pitch in 130 um of height, and every column
+of them that the width adds lowers the drop. The macro rows leave a middle band through which the
+FFT, coefficient and IFFT buses run west to east.
+
+The die is 267.84 by 133.92 um (35,869 um\ :sup:`2`, 2.000:1) with a core of 265.68 by 131.76 um
+inside the block's 1.08 um margin. It is the widest die of the derivative's area that keeps to 2:1.
+It holds seven bump columns and four rows with the lattice centred on the die, and leaves 60 um of
+core beyond the macro rows. The outlines tried are compared in ``runs/compact_2_0.rst``. The one
+that keeps the block's height (247.81 by 145.26 um) holds only six bump columns, its placed drop
+study reads 3.29% at the east edge, and at that width the macro rows take 84% of the core, so the
+regions fit only at a placement density of 0.80. With the block's lattice offset the chosen die
+holds three rows (21 bumps); at the derivative's power that still reads 2.04% in the placed study,
+against 1.98% with all four rows, so the centred lattice is kept for its seven extra bumps.
+
+The regions keep the order and the rule of the block. At the derivative's placement density of
+0.76 they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - contents
+     - width
+   * - 1
+     - AFE port registers, crossing FIFO, block buffer and its macros
+     - 21.6 um
+   * - 2
+     - Golay correlator and its tap regfile
+     - 21.6 um
+   * - 3
+     - FFT, in stage order along both edges
+     - 54.0 um
+   * - 4
+     - coefficient unit, both coefficient banks, equalizer multiply
+     - 73.4 um
+   * - 5
+     - IFFT, mirrored
+     - 54.0 um
+   * - 6
+     - reorder buffer macros, despreader, east port registers
+     - 41.1 um
+
+The first three regions and the IFFT are as wide as their macro rows, so their logic also spreads
+into the middle band, and the coefficient region takes the rest. The macros are 8.36 by 42 um (256 x 32), 16.72 by 42 um (256 x 64), 8.36 by 33.6 um
+(128 x 64), 8.36 by 28 um (64 x 64) and 6.08 by 16.8 um (32 x 46). The macros keep the block's
+orientations, channels, halos and M5 pin-track rule, no macro column is stacked, and the middle
+band between the north and south rows is 45.8 um high (57.1 um in the block).
+
+Pins, bumps, grid and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin table of the derivative (``flow/compact/pins.csv``) is generated by
+``flow/compact/scale_pins.py`` from the block's: every pin keeps its edge, layer and order, and its
+centre moves to the same share of the new edge, on the nearest free pin track. The AXI pins then lie
+within 37 um of the middle of the north edge. ``clk_core`` alone is placed on the M5 track nearest
+the middle of the south edge, 12 nm east of it. The west edge keeps its 52 AFE pins on M4 between y
+= 21 and 50 um.
+
+The chip's bump lattice is centred on the die: the first bump stands 13.92 um east and 6.96 um north
+of the die corner, and 7 columns and 4 rows of landings lie wholly on the die, 14 bumps of each
+rail, as on the block. The grid keeps the block's layers, widths and pitches. The middle band is
+lower while the dense M6 bands over the macro rows keep their height, so M6 takes 23.8% of its
+tracks against 23.3% in the block, and M7 24.0% as before. The 48 spare clusters keep their content
+and rule. The tiles shrink with the core, so the spacing between clusters is 23 um instead of 25 um,
+scaled with the side of the core, and all 48 fit.
+
 Verification
 ------------
 

@@ -245,3 +245,33 @@ estimates.
      - 0
      - 16,074 um2 of cells, 54.4%, 66.83 mW, 26 nets rerouted, 8 GDS layers changed; SIGNOFF PASS
        for both, release bars PASS for both, final checks 7 of 7 and 6 of 6
+   * - :doc:`compact_2_0` (outline A, 247.81 x 145.26 um, global route)
+     - 0623e8c + trial configuration
+     - global route
+     - -153.8 placed, +10.8 after repair
+     - 
+     - 
+     - 53
+     - not run
+     - drop study 3.29% / 2.84%, over the limit; dropped
+   * - :doc:`compact_2_0` (outline B, 267.84 x 133.92 um, working build)
+     - 0623e8c
+     - sign-off
+     - +30.1 (func SS)
+     - 0
+     - +19.95 (FF)
+     - 82
+     - 0
+     - 15,957 um2 of cells, 59.9% placed, 63.8% routed, 67.46 mW, drop 1.67% / 1.54%; SIGNOFF PASS,
+       final checks 7 of 7
+   * - :doc:`compact_2_0` (release 2.0, ``make signoff`` and ``--release``, clean clone)
+     - 0623e8c
+     - release sign-off of all three
+     - +30.1 (func SS), derivative
+     - 0
+     - +19.95 (FF), derivative
+     - 82
+     - 0
+     - base and ECO at the digests of releases 1.2 and 1.3, derivative equal to the working build;
+       SIGNOFF PASS for all three, release bars PASS for all three, final checks 7 of 7, 6 of 6 and
+       7 of 7
