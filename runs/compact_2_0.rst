@@ -67,14 +67,14 @@ inputs toggling 0.1 a cycle, every SRAM at its specified figure).
      - not placeable under the region rule
 
 Outline A is kept as ``flow/compact/outline_a.mk`` with its pin table, and its figures come from
-``make placed-timing ir-study flow-5_1_grt LAYOUT_VARIANT=compact_a LAYOUT_CONFIG=flow/compact/outline_a.mk
-LAYOUT_NETLIST=build/eco/synth/pirita_fde.v PIN_TABLE=flow/compact/pins_outline_a.csv NUM_CORES=4``.
-Those of B come from ``make compact-placed-timing compact-ir-study compact-flow-5_1_grt``, the
-three-row case from ``make compact-ir-study BUMP_OFFSET="20 20"``, and the density case from the
-floorplan stage with ``PLACE_DENSITY=0.70``. Outline B is fixed in ``doc/plan.rst`` and
-``doc/integration.rst``. Its drop is lower than the
-block's because the centred lattice puts the last bump column 14 um from the east edge, where the
-block's egress cells were 30 um from it.
+``make placed-timing ir-study flow-5_1_grt LAYOUT_VARIANT=compact_a
+LAYOUT_CONFIG=flow/compact/outline_a.mk LAYOUT_NETLIST=build/eco/synth/pirita_fde.v
+PIN_TABLE=flow/compact/pins_outline_a.csv NUM_CORES=4``. Those of B come from ``make
+compact-placed-timing compact-ir-study compact-flow-5_1_grt``, the three-row case from ``make
+compact-ir-study BUMP_OFFSET="20 20"``, and the density case from the floorplan stage with
+``PLACE_DENSITY=0.70``. Outline B is fixed in ``doc/plan.rst`` and ``doc/integration.rst``. Its drop
+is lower than the block's because the centred lattice puts the last bump column 14 um from the east
+edge, where the block's egress cells were 30 um from it.
 
 Placement
 ---------
@@ -84,9 +84,10 @@ The derivative's cells and macros fill 59.9% of its core after placement (the pl
 347 mm), but the legalizer then moves cells 1.5 um on average against 0.4 um, and up to 46 um. The
 placed wirelength rises from 373 mm in the block to 494 mm, and the placed setup at SS, before any
 repair, falls to -894 ps on the IFFT's stage-3 twiddle multiplier, whose full adders drive the
-longer wires. The moves gather in the egress's middle band and in the west corners beside the AFE
-macros, the regions that the review found full (D1 in ``doc/design_review.rst``). A lower global
-overflow (0.05) and a lower density (0.72) left the moves unchanged (1.5 and 1.6 um). The clock-tree
+longer wires. A lower global overflow (0.05) and a lower density (0.72) left the moves unchanged
+(1.5 and 1.6 um). In the trial at 0.72, most of the 5,351 cells moved by more than 5 um came from
+the egress's middle band and the west corners beside the AFE macros, the regions that the review
+found full (D1 in ``doc/design_review.rst``). The clock-tree
 stage's repair closes it: 275 failing endpoints before, +23.0 ps after the global route, and no path
 fails after the detailed route.
 
