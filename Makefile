@@ -18,20 +18,21 @@ refresh_digest = $(shell mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
   { [ -e $(1) ] || touch -r "$$(ls -t $(2) | head -1)" $(1).new; } && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); } || rm -f $(1).new $(1); echo $(1))
 
+include tools/flow.mk
+
 # settings of the own checks that a derivative's layout configuration gives: the bump grid's offset from the
 # die corner, the outline's aspect range and largest area, the planned utilization and the AXI pins' reach
+# They are read once, after the flow include has set the layout's configuration.
 layout_setting = $(or $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_CONFIG)),$(2))
-BUMP_OFFSET = $(call layout_setting,BUMP_OFFSET,20 20)
-OUTLINE_ASPECT = $(call layout_setting,OUTLINE_ASPECT,1.95 2.05)
-OUTLINE_MAX_AREA = $(call layout_setting,OUTLINE_MAX_AREA,)
-PLANNED_UTILIZATION = $(call layout_setting,PLANNED_UTILIZATION,52)
-AXI_REACH = $(call layout_setting,AXI_REACH,45)
+BUMP_OFFSET := $(call layout_setting,BUMP_OFFSET,20 20)
+OUTLINE_ASPECT := $(call layout_setting,OUTLINE_ASPECT,1.95 2.05)
+OUTLINE_MAX_AREA := $(call layout_setting,OUTLINE_MAX_AREA,)
+PLANNED_UTILIZATION := $(call layout_setting,PLANNED_UTILIZATION,52)
+AXI_REACH := $(call layout_setting,AXI_REACH,45)
 export BUMP_OFFSET OUTLINE_ASPECT PLANNED_UTILIZATION AXI_REACH
 ifneq ($(OUTLINE_MAX_AREA),)
 export OUTLINE_MAX_AREA
 endif
-
-include tools/flow.mk
 include tools/reset_sim.mk
 
 .PHONY: platform synth floorplan global-place place timing early checks bench unit ci clean
@@ -445,11 +446,10 @@ commit-compact-views: compact-views
 	$(foreach corner,$(VIEWS_CORNERS),cp $(COMPACT_BUILD)/views/liberty/pirita_fde_$(corner).lib views/compact/;)
 	sha256sum $(COMPACT_COMMITTED_VIEWS)
 
-# bump sources of the derivative's configuration, from its routed DEF
-.PHONY: compact-bump-sources
-compact-bump-sources: compact-gds
-	python3 flow/bump_sources.py $(FLOW_WORK)/results/asap7/pirita_fde/$(COMPACT_VARIANT)/6_final.def \
-	  --offset $(shell sed -n 's/^export BUMP_OFFSET = //p' flow/compact/config.mk)
+# bump sources for a layout's sign-off configuration, from its routed DEF (make compact-bump-sources)
+.PHONY: bump-sources
+bump-sources: gds
+	python3 flow/bump_sources.py $(FLOW_RESULTS)/6_final.def --offset $(BUMP_OFFSET)
 
 # picture of the derivative's routed layout, drawn as the base's
 .PHONY: compact-layout-picture

@@ -54,6 +54,17 @@ def read_clusters(log, used):
     return rows
 
 
+def table_rows(header, rows):
+    # cluster names and clocks as literals below the header
+    lines = []
+    for row in [header] + rows:
+        cells = [("``%s``" % value if index in (0, 4) and row is not header else str(value))
+                 for index, value in enumerate(row)]
+        lines.append("   * - " + cells[0])
+        lines.extend(("     - " + cell).rstrip() for cell in cells[1:])
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="table of the spare clusters from the global placement log")
     parser.add_argument("log", type=Path)
@@ -80,19 +91,10 @@ def main():
              "   :widths: %s" % ("10 8 8 24 28 22" if used else "12 10 10 30 38"), ""]
     header = ("cluster", "x, um", "y, um", "chosen as", "clock of the flops") + (
         ("used by %s" % (arguments.release or "the ECO"),) if used else ())
-    for row in [header] + rows:
-        cells = [("``%s``" % value if index in (0, 4) and row is not header else str(value))
-                 for index, value in enumerate(row)]
-        lines.append("   * - " + cells[0])
-        lines.extend(("     - " + cell).rstrip() for cell in cells[1:])
+    lines.extend(table_rows(header, rows))
     for title, log in arguments.also:
         lines.extend(["", title, "", ".. list-table::", "   :header-rows: 1", "   :widths: 12 10 10 30 38", ""])
-        plain_header = header[:5]
-        for row in [plain_header] + read_clusters(Path(log), {}):
-            cells = [("``%s``" % value if index in (0, 4) and row is not plain_header else str(value))
-                     for index, value in enumerate(row)]
-            lines.append("   * - " + cells[0])
-            lines.extend(("     - " + cell).rstrip() for cell in cells[1:])
+        lines.extend(table_rows(header[:5], read_clusters(Path(log), {})))
     arguments.output.write_text("\n".join(lines) + "\n")
     count = sum(len(numbers) for kinds in used.values() for numbers in kinds.values())
     print("spare table: %s, %d clusters, %d spare cells marked as used" % (arguments.output, len(rows), count))

@@ -36,9 +36,10 @@ def main():
     width, height = arguments.to_die
 
     # each edge keeps its pins in their order, at the same share of its length
+    table = read_table(arguments.table)
     placed = []
     for edge in ("west", "north", "east", "south"):
-        pins = [row for row in read_table(arguments.table) if row[1] == edge]
+        pins = [row for row in table if row[1] == edge]
         along_y = edge in ("west", "east")
         scale = height / old_height if along_y else width / old_width
         pins.sort(key=lambda row: row[3][1] + row[3][3] if along_y else row[3][0] + row[3][2])
