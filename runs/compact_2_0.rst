@@ -333,7 +333,8 @@ signed off the derivative with ``signoff/pirita_fde_compact.toml`` (SIGNOFF PASS
 bars (``--release``) then passed on the same build for all three: ``pirita_fde`` with 30 checks,
 ``pirita_fde_eco`` with 31 and ``pirita_fde_compact`` with 30, each ``record`` check matching 18 of
 18 figures (``runs/release_2_0_excerpt.txt``). CI (``.ci/run`` with an empty home folder) passed
-from a clean clone of 272fe37, 11 of 11 steps in 11.6 min, ``compact-checks`` included.
+from a clean clone of 272fe37, 11 of 11 steps in 11.6 min, ``compact-checks`` included, and again
+from a clean clone of e371c96, which reads the layout settings once, 11 of 11 in 11.0 min.
 
 The base and the ECO rebuilt to the databases of releases 1.2 and 1.3::
 
