@@ -41,10 +41,40 @@ if {$load eq "vectorless"} {
   # No workload activity exists for the placed netlist yet. The inputs toggle at 0.1 per clock_core cycle, the
   # power engine's own default, and the activity is propagated through the logic without vectors.
   set_power_activity -input -activity 0.1 -duty 0.5
+
+  # mode constants
+  # The power engine gives the input activity also to ports that the mode holds by case analysis. Left so,
+  # scan_en would select the scan inputs half the time and the chain order would set the load, so each held port
+  # is set to its value.
+  set held {}
+  foreach port [get_ports -filter "direction == input"] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      set_power_activity -input_ports $port -activity 0 -duty $value
+      lappend held "[get_full_name $port] $value"
+    }
+  }
+
+  # register outputs
+  # Propagation alone leaves a register that holds its own state (a counter, an enabled word) without activity,
+  # so every register and SRAM output toggles at the input activity too. Registers whose data input the mode holds
+  # constant are left as propagated (the spare flops, the first stage of each reset synchronizer and bits that
+  # the RTL writes as constants).
+  set seeds {}
+  foreach register [all_registers] {
+    set data [get_pins -quiet [get_full_name $register]/D]
+    if {$data ne "" && [sta::pin_sim_logic_value $data] in {0 1}} {
+      continue
+    }
+    lappend seeds {*}[get_pins -of_objects $register -filter "direction == output"]
+  }
+  set_power_activity -pins $seeds -activity 0.1 -duty 0.5
+
   report_power > $report_dir/power.txt
   set design [sta::design_power [sta::cmd_scene]]
   set cell_total [expr {[lindex $design 3] - [lindex $design 19]}]
-  set load_text "vectorless, input activity 0.1"
+  set load_text [format "vectorless, inputs and %d register outputs at 0.1, held %s" [llength $seeds] \
+    [expr {[llength $held] ? [join $held ", "] : "none"}]]
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
