@@ -522,6 +522,14 @@ single-port macros, so the project's own final check (``make ir-workload``) load
 with every standard cell at its workload power from the sign-off's power table and every SRAM at
 the larger of its workload power and its specified figure, and holds both rails to 2.5% as well.
 
+Before a routed layout exists, ``make ir-study`` loads the placed grid with every SRAM at its
+specified figure and the standard cells at a vectorless estimate. Inputs and register outputs toggle
+0.1 times a ``clk_core`` cycle, the ports that the functional constraints hold (``scan_en`` and
+``scan_mode``) keep their values, and the power engine propagates the rest. The study guides the
+floorplan and the grid and is not a sign-off figure. The study figures quoted below for the compact
+derivative were taken before the held ports and the register seeds were added
+(``runs/vectorless_load.rst``) and were not repeated.
+
 Most of the drop at the SRAMs is lateral, in M6 and M7 between the bumps and the macro rows along
 the north and south edges, and under 2 mV of it lies in the macro grid. M6 straps are therefore
 4.32 um apart per rail over the macro rows and 9.56 um between them, where the wide buses run on

@@ -334,7 +334,8 @@ egress at (258.1, 65.6) um, against 1.98% and 1.99% in release 2.0. Its vectorle
 from 39.6 to 42.7 mW when the chains were stitched gate by gate (trials diag12 and diag11, the same
 settings otherwise), while the scan nets' wire did not grow (97.6 against 99.2 mm) and the
 workload power fell. The study propagates activity without vectors, and why the stitching order
-moves it was not examined.
+moves it was not examined for this release. ``runs/vectorless_load.rst`` finds the cause in the
+study's load and corrects it.
 
 Worst paths
 -----------
@@ -600,7 +601,8 @@ Failed or unchecked
 
 - The vectorless placed drop study reads 2.64% on VDD, over its 2.5% bar, as the block's did
   (2.98%). The routed drop with the workload is 1.43% to 1.74%. Why stitching the chains by gate
-  raised the study's vectorless power by 3.1 mW was not examined.
+  raised the study's vectorless power by 3.1 mW was not examined for this release; the cause and
+  the corrected study (1.56% and 1.88%) are in ``runs/vectorless_load.rst``.
 - The functional hold buffers grew from 4,519 to 4,726. The difference between the flow's timer and the
   sign-off's in the arcs of multi-input cells pads some paths that sign-off would pass.
 - The row pieces along the west and east core edges are gone, so the port cells of 36 AFE pins and
@@ -608,4 +610,5 @@ Failed or unchecked
 - The cluster spacing shrank to 16.9 um for two clusters, and twelve clusters stand up to 41.2 um
   from the places that the rule chose, because those lay in keep-outs.
 - Figures on macro paths, the power and the drop rest on the typical-only SRAM views and are
-  estimates. The DRC deck runs on a sample of windows. The layout repeats at 8 threads only.
+  estimates. The DRC deck ran on 76 of the die's 378 windows, and its 149,538 markers in 16 rules
+  that stock blocks also break are not judged. The layout repeats at 8 threads only.

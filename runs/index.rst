@@ -327,3 +327,14 @@ estimates.
      - base and ECO at the digests of releases 1.2 and 1.3, derivative equal to the working build;
        SIGNOFF PASS for all three, release bars PASS for all three, final checks 7 of 7, 6 of 6 and
        9 of 9
+   * - :doc:`vectorless_load` (placed drop study with the mode's constants held and the registers
+       seeded)
+     - 70c58b5 on the placed databases of e4190da's clean build
+     - placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - drop study 1.56% / 1.88% for release 2.1 and 1.21% / 1.33% for release 1.2 (before: 2.64% /
+       2.50% and 2.98% / 2.70%); ``ir-workload`` unchanged
