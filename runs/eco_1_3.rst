@@ -457,7 +457,8 @@ Failed or unchecked
 - Release 1.2's timing models did not pass the ECO's ``rebuilt`` check at TT and FF, on table axes,
   so release 1.3 has models of its own.
 - The kit's DRC deck checked 56% of the changed area. The rest was checked by the router and the
-  sign-off's routing check only.
+  sign-off's routing check only. Over the die the deck ran on 90 of 450 windows, and its markers
+  in 15 rules that stock blocks also break are not judged.
 - The timing through the spare gates is the flow's, not the sign-off's, which gives only the block's
   worst paths.
 - The new stimulus hits its categories exactly, and a change of the axi case's length or of the

@@ -338,3 +338,150 @@ estimates.
      - not run
      - drop study 1.56% / 1.88% for release 2.1 and 1.21% / 1.33% for release 1.2 (before: 2.64% /
        2.50% and 2.98% / 2.70%); ``ir-workload`` unchanged
+
+Targets by release
+------------------
+
+Figures of releases 1.2 and 1.3 come from ``make signoff`` and the release bars on commit 47fdab5,
+whose two sign-off runs judge release 1.2's layout and release 1.3's (:doc:`eco_1_3`,
+:doc:`spares_1_2`), unless the run column names another. Figures of release 2.0 come from
+``make signoff`` and the release bars on commit 0623e8c (:doc:`compact_2_0`), and those of release
+2.1 from ``make signoff`` and the release bars on commit e4190da, which gave the same figures as
+the working build (:doc:`compact_2_1`). Figures on macro paths, the power and the drop rest on
+typical-only SRAM views and are estimates. Releases 1.0 and 1.1 are compared in
+:doc:`release_1_0` and :doc:`release_1_1`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 14 10 12
+
+   * - target
+     - specification
+     - release 1.3
+     - release 2.1, compact
+     - release 2.0, compact
+     - release 1.2
+     - run
+   * - soft-bit range
+     - -127 to 127 from release 1.3, 0x80 never sent
+     - -127 to 127, -128 sent as -127 with the saturation bit
+     - as release 1.3
+     - as release 1.3
+     - -128 to 127
+     - bench ``test=axi``, ``make eco-tests-1-2``, ``make eco-gate-axi``
+   * - metal-only change
+     - no cell added, removed, moved or resized; pins, outline and abstract of release 1.2
+     - 0, 0, 0, 0; 26 nets rerouted; abstract equal
+     - not applicable, a new layout
+     - not applicable, a new layout
+     - base
+     - sign-off ``frozen``, ``goals``, ``rebuilt``
+   * - workload power (TT, func)
+     - at most 83.3 mW; release 1.3 within 1% of release 1.2
+     - 66.83 mW (+0.001%)
+     - 65.68 mW (at most 66.83 mW)
+     - 67.46 mW (at most 68.2 mW)
+     - 66.83 mW (release 1.1: 66.70 mW)
+     - sign-off ``power``
+   * - setup at SS, 909 ps, 5% OCV, 27 ps uncertainty
+     - slack >= 0
+     - +19.8 ps (func), +470 ps (shift); +300.6 ps through the spare gates
+     - +19.7 ps (func), +547.7 ps (shift); placed, before repair, +5.8 ps (at least -45 ps)
+     - +30.1 ps (func), +481 ps (shift); placed, before repair, -894 ps
+     - +19.8 ps (func), +470 ps (shift)
+     - sign-off ``slack``, ``make eco-timing``
+   * - hold at SS and FF, 10 ps uncertainty
+     - slack >= 0
+     - +49.4 ps at SS, +19.9 ps at FF, both modes; +64.5 ps at FF through the spare gates
+     - +34.0 ps at SS, +21.0 ps at TT, +12.1 ps at FF; 4,978 hold buffers (at most 6,000)
+     - +47.5 ps at SS, +30.7 ps at TT, +19.95 ps at FF; 14,416 hold buffers
+     - +49.4 ps at SS, +19.9 ps at FF, both modes
+     - sign-off ``slack``, ``make eco-timing``
+   * - port budgets (AFE 1000 ps in, soft bits 360 ps out, AXI 1000 ps)
+     - met
+     - met, port skew at most 7.9 ps (limit 45.5 ps)
+     - met, port skew at most 17.6 ps
+     - met, port skew at most 16.0 ps
+     - met, port skew at most 7.9 ps
+     - sign-off ``slack``, ``clocks``, ``sdc``
+   * - latency, west to east
+     - at most 1,400 core cycles, constant
+     - 1,128 cycles, spread 1 (RTL bench and routed netlist)
+     - 1,128 cycles, spread 1
+     - 1,128 cycles, spread 1
+     - 1,128 cycles, spread 1
+     - bench ``test=workload``, final checks
+   * - throughput
+     - one block each 256 cycles
+     - 256 cycles (``clk_afe`` 2.078 ns)
+     - 256 cycles
+     - 256 cycles
+     - 256 cycles
+     - bench ``test=capacity``
+   * - SLVT share
+     - at most 25% of instances
+     - 0% of 112,845
+     - 0% of 100,062
+     - 0% of 110,413
+     - 0% of 112,845
+     - final checks
+   * - utilization and outline
+     - 52% after placement, 2:1, long side west to east, fixed at RTL freeze
+     - 51.2% placed (54.4% routed), 290.52 x 145.26 um (42,201 um2)
+     - 59.7% placed (61.3% routed), the outline of release 2.0
+     - 59.9% placed (63.8% routed) against 60% planned, 267.84 x 133.92 um (35,869 um2, at most
+       36,000)
+     - the same
+     - final checks, sign-off ``goals``
+   * - layers
+     - M1 to M7, nothing on M8, M9 or their vias
+     - none in the GDS, DEF, LEF view and derived files
+     - none
+     - none
+     - none
+     - final checks, ``make views``
+   * - M6 and M7 track share of the grid
+     - at most 25% each
+     - 23.3% and 24.0% (routed database)
+     - 23.8% and 24.0%
+     - 23.8% and 24.0%
+     - 23.3% and 24.0%
+     - final checks
+   * - static IR drop per rail
+     - at most 2.5%, SRAMs at 2 mW and 1 mW
+     - 1.49% VDD, 1.54% VSS with every SRAM at its own workload power; 1.61% and 1.57% with the
+       workload's cells and every SRAM at no less than its specified figure (74.5 mW)
+     - 1.43% VDD, 1.58% VSS; 1.74% and 1.64% in ``ir-workload``
+     - 1.67% VDD, 1.54% VSS; 1.79% and 1.65% in ``ir-workload``
+     - the same
+     - sign-off ``ir``, final checks (``ir-workload``)
+   * - cells
+     - about 50,000 planned, sign-off limit 150,000
+     - 112,845 routed, 1,824 of them spare cells, 11 of those in use
+     - 100,062 routed (at most 104,000), 1,824 of them spare cells
+     - 110,413 routed, 1,824 of them spare cells
+     - 88,359 synthesized, 112,845 routed
+     - sign-off ``size``, ``runs/synthesis_w_sweep.rst``
+   * - pins at release 1.1's places
+     - every signal pin
+     - 199 of 199
+     - 199 of 199 at the places of ``flow/compact/pins.csv``
+     - 199 of 199 at the places of ``flow/compact/pins.csv``
+     - 199 of 199
+     - ``make views`` (``flow/check_pins.py``)
+   * - spare cells
+     - about 1 to 2% of the cell area, over every unit
+     - 48 clusters, 1,573 of 1,584 spares free
+     - 48 clusters, 1,824 cells, 217 um2, every cell within 6.0 um of its listed place (at most 16 um)
+     - 48 clusters, 1,824 cells, 217 um2
+     - 48 clusters, 1,824 cells, 217 um2 (1.4%)
+     - ``doc/integration_spares.rst``
+   * - committed views and rebuild
+     - abstract and SS, TT, FF models equal to the rebuilt ones; clean builds the same
+     - ``rebuilt`` 4 of 4 against ``views/pirita_fde.lef`` and ``views/eco_1_3/``
+     - ``rebuilt`` 4 of 4 against ``views/compact/`` of release 2.1; a working and a clean build
+       give the same database, DEF, netlist and GDS
+     - ``rebuilt`` 4 of 4 against ``views/compact/``; a working and a clean build give the same
+       database, DEF, netlist and GDS
+     - ``rebuilt`` 4 of 4; database, DEF, netlist and GDS equal to the release build
+     - sign-off ``rebuilt``
