@@ -491,6 +491,21 @@ hold-study:
 	grep -A6 "^extracted func FF\|^global_routing func FF\|^placement func FF" $(HOLD_STUDY_DIR)/compare.txt
 	grep "^hold buffers\|^same leaf\|^other\|^port launch" $(HOLD_STUDY_DIR)/hold_buffers.log
 
+# vectorless activity by cell class and by scan flop
+# The placed drop study's input activity on a placed database, with the ports of ACTIVITY_HOLD held at 0. Run as
+# make compact-activity-study, or with ACTIVITY_DB of another placement.
+ACTIVITY_DB = $(FLOW_RESULTS)/3_place.odb
+ACTIVITY_HOLD =
+ACTIVITY_LOG = $(FLOW_WORK)/reports/$(LAYOUT_VARIANT)/activity$(if $(strip $(ACTIVITY_HOLD)),_held).log
+
+.PHONY: activity-study
+activity-study:
+	mkdir -p $(dir $(ACTIVITY_LOG))
+	ACTIVITY_DB=$(ACTIVITY_DB) ACTIVITY_HOLD="$(ACTIVITY_HOLD)" ACTIVITY_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TYPICAL_LIB_FILES="$(call corner_libs,TT)" $(LAYPNR) -exit flow/compact/activity_classes.tcl \
+	  > $(ACTIVITY_LOG) 2>&1; status=$$?; \
+	  grep "^activity\|^port\|^class\|^cells\|^scan" $(ACTIVITY_LOG); exit $$status
+
 # legalizer moves by region
 # The cell places before and after the detailed placement, with the region edges of the macro placement's log.
 .PHONY: cell-moves

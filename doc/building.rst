@@ -107,6 +107,9 @@ Targets
        buffers (after ``make compact-routed-timing`` and the sign-off)
    * - ``make compact-cell-moves``
      - tables the legalizer's moves by region
+   * - ``make compact-activity-study``
+     - the placed drop study's vectorless activity by cell class and by scan flop, with the ports of
+       ``ACTIVITY_HOLD`` held at 0 (``runs/vectorless_load.rst``)
    * - ``make power-table``
      - after a sign-off run, the workload power by unit and kind and each SRAM's accesses, into
        ``runs/power_tables_1_1.rst``
