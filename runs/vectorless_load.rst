@@ -28,9 +28,9 @@ transitions a second, duty and origin:
 
 With ``scan_en`` high half the time, each scan flop took its scan input in half the cycles, so
 the chains passed activity from flop to flop and the chain order decided which flop fed which.
-The engine lets a register's output change at most once per active clock edge, weighted by
-2·min(duty, 1 − duty), so a flop on a gated clock passes on little and a flop on the free-running
-``clk_core`` up to one change a cycle. 457 scan flops run on ``clk_core`` without a clock gate (352
+The engine lets a register's output change at most once per active clock edge, so a flop on a
+rarely enabled gated clock passes on little and a flop on the free-running ``clk_core`` up to one
+change a cycle. 457 scan flops run on ``clk_core`` without a clock gate (352
 in the despreader, 61 in the AXI registers, 44 in the AFE FIFO). Stitched gate by gate,
 they follow one another in the chains, so each takes its scan input from another free-running
 flop, and their outputs drive the widest logic cones of the egress. Mean activity a cycle over the
@@ -128,8 +128,8 @@ but for registers whose data input the mode holds constant. A probe counted them
 the 144 spare flops, the first stage of each of the six reset synchronizers and 204 registers that
 the RTL loads with constants (for example the imaginary operands of the coefficient unit's squaring
 multipliers and ``weight[31:29]``). The study's summary names the held ports and the number of
-outputs seeded (19,563 on release 2.1).
-The workload branch, which ``make final-checks`` runs as ``ir-workload``, is unchanged.
+outputs seeded (19,563 on release 2.1). The workload branch, which ``make final-checks`` runs as
+``ir-workload``, is unchanged.
 
 Figures
 -------
