@@ -21,8 +21,8 @@ Repository
    * - ``rtl/``, ``model/``, ``tb/``
      - the RTL, the bit-exact model and the testbench
    * - ``tests/``
-     - unit tests, the four-state reset simulation, the scan-shift test, the gate-level and
-       power helpers, and the committed test cases
+     - unit tests, the four-state reset simulation, the scan-shift test, the gate-level cell
+       models and figure checks, the SRAM access count, and the committed test cases
    * - ``constraints/``
      - constraints by mode and for the clock crossings
    * - ``flow/``
