@@ -71,12 +71,13 @@ foreach inst [get_cells -filter "ref_name =~ SDFH*"] {
   foreach pin_name {SI QN D CLK} {
     dict set density $pin_name [expr {[lindex [get_property [get_pins $name/$pin_name] activity] 0] / $rate}]
   }
+  set unit [lindex [split $name .] 0]
   if {[dict get $density QN] == 0.0} {
-    dict incr idle [lindex [split $name .] 0]
+    dict incr idle $unit
   }
   set group [expr {[dict get $density CLK] > 1.999 ? "free" : "gated"}]
   if {$group eq "free"} {
-    dict incr units [lindex [split $name .] 0]
+    dict incr units $unit
   }
   lassign [dict get $groups $group] count scan_in output data
   dict set groups $group [list [incr count] [expr {$scan_in + [dict get $density SI]}] \
