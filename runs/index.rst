@@ -338,6 +338,17 @@ estimates.
      - not run
      - drop study 1.56% / 1.88% for release 2.1 and 1.21% / 1.33% for release 1.2 (before: 2.64% /
        2.50% and 2.98% / 2.70%); ``ir-workload`` unchanged
+   * - ``make signoff``, clean clone, after the study's new load
+     - a4be122
+     - sign-off of all three
+     - +19.7 (func SS), derivative
+     - 0
+     - +12.1 (FF), derivative
+     - 29
+     - 0
+     - 163 min; base, ECO and derivative at the digests of releases 1.2, 1.3 and 2.1; SIGNOFF PASS
+       for all three (29, 30, 29 checks), final checks 7 of 7, 6 of 6 and 9 of 9, ``ir-workload``
+       summaries equal to e4190da's
 
 Targets by release
 ------------------
