@@ -266,6 +266,7 @@ module tb_pirita_fde;
   longint core_cycle;
   int expect_index;
   bit monitor_on;
+  bit core_released;
   bit skipping;
   int skip_line;
   bit cut_open;
@@ -470,6 +471,9 @@ module tb_pirita_fde;
       check_soft_bit(core_cycle - 1);
     end else if (monitor_on && sb_frame_end) begin
       check_abort_marker();
+    end
+    if (core_released && sb_valid && sb_soft == 8'h80) begin
+      fail("soft bit 0x80 on the east port");
     end
     if (monitor_on && sb_frame_end) begin
       frame_end_count++;
@@ -834,6 +838,7 @@ module tb_pirita_fde;
     valid_since_core_reset = 0;
     expect_index = 0;
     monitor_on = 1'b0;
+    core_released = 1'b0;
     skipping = 1'b0;
     skip_line = 0;
     cut_open = 1'b0;
@@ -875,7 +880,7 @@ module tb_pirita_fde;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.909;
     end
-    directory = {"tests/cases/vectors/", test_name, "/"};
+    directory = {"build/eco/source/tests/cases/vectors/", test_name, "/"};
     $readmemh({directory, "config.hex"}, config_words);
     $readmemh({directory, "afe.hex"}, afe_words);
     $readmemh({directory, "expect.hex"}, expect_entries);
@@ -907,6 +912,7 @@ module tb_pirita_fde;
       begin
         @(negedge clk_core);
         rst_core_n = 1'b1;
+        core_released = 1'b1;
       end
       begin
         @(negedge clk_axi);
