@@ -880,7 +880,7 @@ module tb_pirita_fde;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.909;
     end
-    directory = {"build/eco/source/tests/cases/vectors/", test_name, "/"};
+    directory = {"tests/cases/vectors/", test_name, "/"};
     $readmemh({directory, "config.hex"}, config_words);
     $readmemh({directory, "afe.hex"}, afe_words);
     $readmemh({directory, "expect.hex"}, expect_entries);
