@@ -67,7 +67,7 @@ checks: $(FLOW_RESULTS)/3_place.def placement-check
 	python3 flow/bump_sources.py $< --check $(SIGNOFF_CONFIG) --offset $(BUMP_OFFSET)
 
 # continuous integration: a clean build, every step runs, and the summary counts them
-CI_STEPS = bench unit reset-sim place equivalence early checks eco-unit eco-vectors eco-bench compact-checks
+CI_STEPS = bench unit reset-sim place equivalence early checks compact-checks
 
 ci: clean
 	@passed=0; failed=0; \
@@ -79,13 +79,11 @@ ci: clean
 	test $$failed -eq 0
 
 # sign-off: a clean build to GDS, the hand-off views, the whole sign-off run in both modes, then the project's
-# own checks, for the base, for the metal-only ECO on the base's routed database, whose new tests must also
-# fail on release 1.2, and for the compact derivative
+# own checks, for the base and for the compact derivative
 # Each step goes on when an earlier one fails, so that one call gives every figure. The sign-off runs write their
 # figures to runs/signoff.csv, and the console of each step is kept in build/signoff_console for the run record.
 SIGNOFF_CONSOLE = $(BUILD)/signoff_console
 BASE_SIGNOFF_STEPS = routed-timing views macro-clock
-ECO_SIGNOFF_STEPS = eco-synth metal-eco eco-timing eco-drc eco-views eco-macro-clock
 
 .PHONY: signoff
 signoff: clean
@@ -101,16 +99,6 @@ signoff: clean
 	cat $(SIGNOFF_CONSOLE)/signoff.txt; \
 	$(MAKE) --no-print-directory final-checks > $(SIGNOFF_CONSOLE)/final-checks.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_CONSOLE)/final-checks.txt; \
-	for step in $(ECO_SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
-	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
-	done; \
-	signoff run $(ECO_CONFIG) -j 4 --record > $(SIGNOFF_CONSOLE)/eco-signoff.txt 2>&1 || status=1; \
-	cat $(SIGNOFF_CONSOLE)/eco-signoff.txt; \
-	for step in eco-final-checks eco-tests-1-2 eco-gate-axi; do \
-	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \
-	  cat $(SIGNOFF_CONSOLE)/$$step.txt; \
-	done; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
@@ -134,7 +122,7 @@ layout-picture: $(if $(filter $(FLOW_RESULTS)/6_final.def,$(LAYOUT_DEF)),gds)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/platform $(BUILD)/equivalence $(BUILD)/views $(BUILD)/checks \
-	  $(BUILD)/eco $(BUILD)/compact $(SIGNOFF_CONSOLE)
+	  $(BUILD)/compact $(SIGNOFF_CONSOLE)
 
 include checks.mk
 
@@ -265,14 +253,13 @@ pin-table: $(VIEWS_DIR)/pirita_fde.lef
 
 include tools/views.mk
 
-# spare cluster table of the integration notes, from the log of the global placement stage, with the spares
-# that the metal-only ECO of release 1.3 uses, and the compact derivative's clusters after the base's
+# spare cluster table of the integration notes, from the log of the global placement stage, with the compact
+# derivative's clusters after the base's
 SPARE_TABLE_SOURCE =
 
 .PHONY: spare-table
 spare-table:
 	python3 flow/spare_table.py $(FLOW_LOGS)/3_3_place_gp.log -o doc/integration_spares.rst --source "$(SPARE_TABLE_SOURCE)" \
-	  --used $(FLOW_WORK)/logs/asap7/pirita_fde/eco_1_3/6_0_eco.log --release "release 1.3" \
 	  --also "The compact derivative places its own 48 clusters by the same rule, each fixed on free sites at its place:" \
 	  $(FLOW_WORK)/logs/asap7/pirita_fde/$(COMPACT_VARIANT)/3_3_place_gp.log
 
@@ -302,118 +289,20 @@ power-table:
 	  --title "$(POWER_TITLE)" --source "$(POWER_SOURCE)" > $(POWER_TABLES).new
 	mv $(POWER_TABLES).new $(POWER_TABLES)
 
-# metal-only ECO of release 1.2
-# The frozen sources are copied to ECO_SOURCE_DIR with the patches of eco/ applied, and the ECO's design
-# description names the copy. The ECO script rewires spare cells on the base's routed database and writes the
-# database of a flow variant of its own, from which the finish stage writes the DEF, netlist and GDS.
-ECO_SOURCE_DIR = build/eco/source
-ECO_SOURCE = $(PROJECT_ROOT)/$(ECO_SOURCE_DIR)
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/unit.patch eco/bench.patch eco/vectors.patch
-ECO_CONFIG = signoff/pirita_fde_eco.toml
-ECO_BUILD = $(BUILD)/eco
-ECO_VARIANT = eco_1_3
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/pirita_fde/$(ECO_VARIANT)
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/pirita_fde/$(ECO_VARIANT)
-ECO_REPORTS = $(ECO_BUILD)/reports
-FROZEN_SOURCES = $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | sort) design.json
-
-.PHONY: eco-source eco-unit eco-bench eco-vectors
-
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_SOURCE)/design.json: $(call digest,eco-source,eco/make_source.py $(ECO_PATCHES) $(FROZEN_SOURCES))
-	python3 eco/make_source.py $(ECO_SOURCE_DIR) $(ECO_PATCHES)
-
-# unit tests of the patched copy against its own model
-eco-unit: $(ECO_SOURCE)/design.json
-	python3 $(ECO_SOURCE)/tests/unit/run_all.py
-
-# the patched vectors against those that the patched model writes
-eco-vectors: $(ECO_SOURCE)/design.json
-	python3 eco/check_vectors.py $(ECO_SOURCE_DIR)
-	python3 eco/check_categories.py $(ECO_SOURCE_DIR)
-
-# The patched tests on release 1.2's RTL, in a copy with every patch but the RTL's: the despread unit test and
-# the bench must fail, on a soft bit of -128 where the new rule sends -127.
-ECO_SOURCE_1_2_DIR = build/eco/source_1_2
-
-.PHONY: eco-tests-1-2
-eco-tests-1-2: $(PLATFORM_STAMP)
-	python3 eco/make_source.py $(ECO_SOURCE_1_2_DIR) $(filter-out eco/rtl.patch,$(ECO_PATCHES))
-	if python3 $(ECO_SOURCE_1_2_DIR)/tests/unit/despread/run.py > $(ECO_BUILD)/despread_1_2.log 2>&1; then \
-	  echo "eco-tests-1-2: the despread unit test passes on release 1.2"; exit 1; fi
-	grep -m 3 "FAIL despread_saturation" $(ECO_BUILD)/despread_1_2.log; tail -1 $(ECO_BUILD)/despread_1_2.log
-	if signoff run $(ECO_CONFIG) --only design,bench -D source=$(ECO_SOURCE_1_2_DIR) --out $(ECO_BUILD)/signoff_1_2 \
-	  > $(ECO_BUILD)/signoff_1_2.log 2>&1; then echo "eco-tests-1-2: the bench passes on release 1.2"; exit 1; fi
-	grep "^PASS\|^FAIL" $(ECO_BUILD)/signoff_1_2.log
-	grep "fail run/test=axi: .*expected soft -127.*got soft -128" $(ECO_BUILD)/signoff_1_2.log
-	@echo "eco-tests-1-2: the patched tests fail on release 1.2's RTL"
-
-# sign-off of the patched sources: design, bench, coverage and mutants
-eco-bench: $(ECO_SOURCE)/design.json $(PLATFORM_STAMP)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
-
-include tools/eco.mk
-
-# hand-off views, SRAM clock latency and own checks of the ECO's routed database
-ECO_CHECKS = FLOW_RESULTS=$(ECO_RESULTS) CHECK_DIR=$(ECO_BUILD)/checks CHECK_NAME=eco \
-  CHECK_BENCH="$(ECO_SOURCE_DIR)/tb/tb_axi_master.sv $(ECO_SOURCE_DIR)/tb/tb_pirita_fde.sv" \
-  IR_WORKLOAD_TABLE=$(BUILD)/signoff/pirita_fde_eco/power/instances.tsv
-
-.PHONY: eco-views eco-macro-clock eco-final-checks
-
-eco-views: metal-eco
-	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS_DIR=$(ECO_BUILD)/views
-
-eco-macro-clock: $(ECO_RESULTS)/6_final.spef
-	$(MAKE) --no-print-directory macro-clock $(ECO_CHECKS)
-
-# The ECO's timing models are kept beside release 1.2's, since the rerouted wires move some output arcs. Its
-# abstract equals 1.2's and is not copied.
-ECO_COMMITTED_VIEWS = $(foreach corner,$(VIEWS_CORNERS),views/eco_1_3/pirita_fde_$(corner).lib)
-
-.PHONY: commit-eco-views
-commit-eco-views: eco-views
-	mkdir -p views/eco_1_3
-	$(foreach corner,$(VIEWS_CORNERS),cp $(ECO_BUILD)/views/liberty/pirita_fde_$(corner).lib views/eco_1_3/;)
-	cmp views/pirita_fde.lef $(ECO_BUILD)/views/pirita_fde.lef
-	sha256sum $(ECO_COMMITTED_VIEWS)
-
-# picture of the ECO's routing against the base's, for the documents
-.PHONY: eco-picture
-eco-picture: $(ECO_RESULTS)/6_final.gds
-	python3 eco/eco_picture.py $(FLOW_RESULTS)/6_final.gds $< doc/eco_1_3_routing.png --width 500
-
-# The patched bench's axi run drives every detector category of the new rule. On the ECO's routed netlist it
-# must pass, and on release 1.2's it must fail on a soft bit of -128.
-.PHONY: eco-gate-axi
-eco-gate-axi: $(ECO_RESULTS)/6_final.gds $(ECO_SOURCE)/design.json
-	$(MAKE) --no-print-directory gate-run GATE_TEST=axi $(ECO_CHECKS)
-	if $(MAKE) --no-print-directory gate-run GATE_TEST=axi $(ECO_CHECKS) FLOW_RESULTS=$(FLOW_RESULTS) \
-	  CHECK_DIR=$(ECO_BUILD)/checks_1_2; then echo "eco-gate-axi: the run passes on release 1.2"; exit 1; fi
-	grep -q "expected soft -127 .*got soft -128" $(ECO_BUILD)/checks_1_2/latency/axi.log
-	@echo "eco-gate-axi: passes on the ECO's netlist and fails on release 1.2's"
-
-# The placement check reads the placed database, which the ECO leaves as it is.
-eco-final-checks: $(ECO_RESULTS)/6_final.spef $(ECO_SOURCE)/design.json
-	$(MAKE) --no-print-directory final-checks $(ECO_CHECKS) \
-	  FINAL_CHECKS="layout-checks layer-check clock-slew scan-shift gate-latency ir-workload"
-
 # compact derivative
-# Release 1.3's function on a smaller outline: the synthesis of the patched sources, placed and routed as a flow
-# variant with a floorplan configuration, pin table and bump offset of its own. Every base target runs on it as
-# compact-TARGET. Its final checks add the spare and landing checks on the routed DEF.
+# The base's netlist on a smaller outline, placed and routed as a flow variant with a floorplan configuration,
+# pin table and bump offset of its own. Every base target runs on it as compact-TARGET. Its final checks add the
+# spare and landing checks on the routed DEF.
 COMPACT_CONFIG = signoff/pirita_fde_compact.toml
 COMPACT_VARIANT = compact
 COMPACT_BUILD = $(BUILD)/compact
 COMPACT_LAYOUT = LAYOUT_VARIANT=$(COMPACT_VARIANT) LAYOUT_CONFIG=flow/compact/config.mk \
-  LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) PIN_TABLE=flow/compact/pins.csv SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+  LAYOUT_NETLIST=$(SYNTH_NETLIST) PIN_TABLE=flow/compact/pins.csv SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
   VIEWS_DIR=$(COMPACT_BUILD)/views CHECK_DIR=$(COMPACT_BUILD)/checks/'$$(CHECK_STAGE)' CHECK_NAME=compact \
-  CHECK_BENCH="$(ECO_SOURCE_DIR)/tb/tb_axi_master.sv $(ECO_SOURCE_DIR)/tb/tb_pirita_fde.sv" \
   IR_WORKLOAD_TABLE=$(BUILD)/signoff/pirita_fde_compact/power/instances.tsv \
   PIN_TABLE_DOC=doc/integration_pins_compact.rst LAYOUT_FINAL_CHECKS="spare-check landing-check"
 
-compact-%: $(ECO_SOURCE)/design.json
+compact-%:
 	$(MAKE) --no-print-directory $* $(COMPACT_LAYOUT)
 
 # the derivative alone: its layout, views and own checks, and its sign-off
@@ -423,7 +312,7 @@ COMPACT_SIGNOFF_STEPS = compact-routed-timing compact-views compact-macro-clock
 compact-signoff:
 	mkdir -p $(SIGNOFF_CONSOLE)
 	status=0; \
-	$(MAKE) --no-print-directory eco-synth > $(SIGNOFF_CONSOLE)/compact-synth.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory synth > $(SIGNOFF_CONSOLE)/compact-synth.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_CONSOLE)/compact-synth.txt; \
 	for step in $(COMPACT_SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_CONSOLE)/$$step.txt 2>&1 || status=1; \

@@ -49,7 +49,7 @@ scan-shift: $(CHECK_DIR)/scan/obj/scan_shift
 	test $$traced -eq 0 && grep -q "^SCAN PASS" $(CHECK_DIR)/scan/shift.log
 
 # latency of the workload on the routed netlist
-# CHECK_BENCH may name another copy of the testbench, such as the ECO's, under its own CHECK_NAME.
+# CHECK_BENCH may name another copy of the testbench, under its own CHECK_NAME.
 CHECK_NAME = base
 CHECK_BENCH = tb/tb_axi_master.sv tb/tb_pirita_fde.sv
 
@@ -65,7 +65,7 @@ gate-latency: $(CHECK_DIR)/latency/obj/bench
 	python3 tests/gate/check_figures.py $(CHECK_DIR)/latency/workload.log \
 	  --max latency_cycles=$(LATENCY_LIMIT) --max latency_spread_cycles=$(LATENCY_SPREAD_LIMIT)
 
-# one run of the testbench on the routed netlist, such as the ECO's axi run on release 1.2
+# one run of the testbench on the routed netlist
 GATE_TEST = workload
 
 gate-run: $(CHECK_DIR)/latency/obj/bench

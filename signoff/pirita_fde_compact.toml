@@ -1,15 +1,13 @@
 include = "signoff/pirita_fde_compact.limits.toml"
-design = "$source/design.json"
+design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
-# the compact derivative: release 1.3's function on a smaller outline, judged against the synthesis of the
-# patched sources
+# the compact derivative: the base's synthesis laid out on a smaller outline
 [vars]
 flow = "build/flow"
-source = "build/eco/source"
 
 [files]
-synth = "build/eco/synth/pirita_fde.v"
+synth = "build/synth/pirita_fde.v"
 def = "$flow/results/asap7/pirita_fde/compact/6_final.def"
 gds = "$flow/results/asap7/pirita_fde/compact/6_final.gds"
 
@@ -45,23 +43,23 @@ rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 # macros with the project's behavioural models
 [[macro]]
 name = "fakeram7_256x32"
-model = ["$source/tb/models/fakeram7_256x32.sv", "$source/tb/models/sram_model_sp.sv"]
+model = ["tb/models/fakeram7_256x32.sv", "tb/models/sram_model_sp.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["$source/tb/models/fakeram_256x64.sv", "$source/tb/models/sram_model_sp.sv"]
+model = ["tb/models/fakeram_256x64.sv", "tb/models/sram_model_sp.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["$source/tb/models/fakeregfile_128x64.sv", "$source/tb/models/sram_model_rf.sv"]
+model = ["tb/models/fakeregfile_128x64.sv", "tb/models/sram_model_rf.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["$source/tb/models/fakeregfile_64x64.sv", "$source/tb/models/sram_model_rf.sv"]
+model = ["tb/models/fakeregfile_64x64.sv", "tb/models/sram_model_rf.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["$source/tb/models/fakeregfile_32x46.sv", "$source/tb/models/sram_model_rf.sv"]
+model = ["tb/models/fakeregfile_32x46.sv", "tb/models/sram_model_rf.sv"]
 
 # drivers and loads at every port, and the budgets of shift mode and of the scan ports
 [[timing.port]]

@@ -1,8 +1,5 @@
 include $(PROJECT_ROOT)/flow/config.mk
 
-# the compact derivative: release 1.3's function on a smaller outline
-export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/eco/synth/pirita_fde.v
-
 # floorplan
 # A 2:1 die of 35,869 um2. Four rows of bumps need 130 um of height, and the width holds the macro rows, the
 # coefficient unit between them and seven bump columns. Rows and sites divide the core exactly.
