@@ -6,10 +6,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Widths and pitches come from the static IR study of the placed floorplan. The M1 and M2 rails are the most
-# resistive part of the grid, so each rail is tapped every 2.7 um, alternately by an M3 strap and by a via stack
-# up to M5. Denser taps leave the detailed placer no room for the scan flops. M4 and M5 carry the lateral
-# current that M6 and M7 can't take within their track share. M6 and M7 keep under 24% of their tracks (width
-# plus spacing, both rails). M4 stays at the deck's widest M4 wire of 0.48 um (M4.W.2).
+# resistive part of the grid. Every 5.4 um each rail is tapped by a via stack up to M5 and, 0.675 um further on, by
+# an M3 strap (offsets 1.35 and 2.025 um), and the next 4.725 um are left untapped. Denser taps leave the detailed
+# placer no room for the scan flops. M4 and M5 carry the lateral current that M6 and M7 can't take within their
+# track share. M6 and M7 keep under 24% of their tracks (width plus spacing, both rails). M4 stays at the deck's
+# widest M4 wire of 0.48 um (M4.W.2).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
