@@ -1,6 +1,6 @@
 import numpy as np
 
-# delay and weight vectors of the Golay recursion, IEEE 802.11ad clause 20
+# delay and weight vectors of the Golay recursion in IEEE 802.11ad
 GOLAY128_DELAYS = [1, 8, 2, 4, 16, 32, 64]
 GOLAY128_WEIGHTS = [-1, -1, -1, -1, 1, -1, -1]
 GOLAY32_DELAYS = [1, 4, 8, 2, 16]
@@ -24,8 +24,14 @@ def golay_pair(delays, weights):
     return a, b
 
 
-GA128, GB128 = golay_pair(GOLAY128_DELAYS, GOLAY128_WEIGHTS)
-GA32, GB32 = golay_pair(GOLAY32_DELAYS, GOLAY32_WEIGHTS)
+def standard_pair(delays, weights):
+    """the transmitted pair, which is the recursion's output reversed in time"""
+    a, b = golay_pair(delays, weights)
+    return a[::-1].copy(), b[::-1].copy()
+
+
+GA128, GB128 = standard_pair(GOLAY128_DELAYS, GOLAY128_WEIGHTS)
+GA32, GB32 = standard_pair(GOLAY32_DELAYS, GOLAY32_WEIGHTS)
 
 GU512 = np.concatenate([-GB128, -GA128, GB128, -GA128])
 GV512 = np.concatenate([-GB128, GA128, -GB128, -GA128])

@@ -22,7 +22,7 @@ module fde_despread
   localparam int SYMBOL = CHIP + 6;
 
   // Ga32 chips, bit i set where chip i is -1
-  localparam logic [31:0] GA32_NEGATIVE = 32'h05C6_36F5;
+  localparam logic [31:0] GA32_NEGATIVE = 32'hAF6C_63A0;
 
   // input registers
   logic        in_valid;

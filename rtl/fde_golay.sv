@@ -25,11 +25,11 @@ module fde_golay
   // last tap word: field 8, word 31, pair 543 after the first CEF pair
   localparam logic [9:0] LAST_PAIR = 10'd543;
 
-  // sign of a last-stage term: the field's sign, and for Ga the second half enters negated
+  // sign of a last-stage term: the field's sign, and for Gb the first half enters negated
   function automatic logic term_negate(input logic [2:0] field_number, input logic first_half);
     logic [2:0] subfield;
     subfield = first_half ? field_number : field_number - 3'd1;
-    return FIELD_NEGATIVE[subfield] ^ (~first_half & subfield[0]);
+    return FIELD_NEGATIVE[subfield] ^ (first_half & ~subfield[0]);
   endfunction
 
   function automatic logic [TAP_WIDTH-1:0] saturate_tap(input logic [TAP_WIDTH:0] value);
@@ -111,7 +111,7 @@ module fde_golay
   logic [2*CHIP+11:0] b6_even;
   logic [2*CHIP+11:0] b6_odd;
 
-  fde_golay_stage #(.DELAY(1), .WIDTH(CHIP), .ROTATE(1'b1), .SWAP_RE(1'b0), .SWAP_IM(1'b1)) u_stage0 (
+  fde_golay_stage #(.DELAY(1), .WIDTH(CHIP), .ROTATE(1'b1), .SWAP_RE(1'b1), .SWAP_IM(1'b0)) u_stage0 (
     .clk         (gated_clk),
     .in_valid    (stage_valid[0]),
     .a_even      (in_pair[11:0]),

@@ -196,10 +196,69 @@ def run_case(binary, name, case, tally):
         saturations, latency))
 
 
+# IEEE 802.11ad Ga32 as transmitted, first chip first
+STANDARD_GA32 = '+++++-+---+++--+++--+--+----+-+-'
+STANDARD_SYMBOLS = 24
+STANDARD_AMPLITUDE = 64
+
+
+def standard_case(rng):
+    """one frame spread with the typed Ga32, whose z is 32 times the amplitude"""
+    ga32 = [1 if sign == '+' else -1 for sign in STANDARD_GA32]
+    inputs = [dict(valid=0)] * 4
+    expected = []
+    previous = None
+    value = 1
+    for symbol in range(STANDARD_SYMBOLS + 1):
+        if symbol > 0:
+            value *= 1 - 2 * int(rng.integers(0, 2))
+        chips = []
+        for position in range(32):
+            chip = STANDARD_AMPLITUDE * value * ga32[position] * 1j ** (position % 4)
+            chips.append((int(round(chip.real)), int(round(chip.imag))))
+        z = (32 * STANDARD_AMPLITUDE * value, 0)
+        emit = symbol > 0
+        start = symbol == 1
+        end = symbol == STANDARD_SYMBOLS
+        for index in range(WORDS):
+            low = ((chips[2 * index][0] & 255) << 8) | (chips[2 * index][1] & 255)
+            high = ((chips[2 * index + 1][0] & 255) << 8) | (chips[2 * index + 1][1] & 255)
+            last = index == WORDS - 1
+            inputs.append(dict(valid=1, word=(high << 16) | low, last=int(last),
+                               emit=int(emit and last), start=int(start and last), end=int(end and last)))
+        if emit:
+            expected.append(dict(cycle=len(inputs) - 1, valid=1, start=int(start), end=int(end),
+                                 saturated=int(saturated(z, previous)), soft=soft_bit(z, previous)))
+        previous = z
+    inputs += [dict(valid=0)] * DRAIN
+    return inputs, expected
+
+
+def standard_checks(binary, tally):
+    model_ga32 = ''.join('+' if chip > 0 else '-' for chip in GA32)
+    tally.check(model_ga32 == STANDARD_GA32, 'model Ga32 %s, expected %s' % (model_ga32, STANDARD_GA32))
+
+    # the RTL on symbols spread with the typed sequence
+    inputs, expected = standard_case(np.random.default_rng(11))
+    stimulus = os.path.join(BUILD, 'standard.hex')
+    log = os.path.join(BUILD, 'standard.log')
+    write_stimulus(stimulus, inputs)
+    subprocess.run([binary, '+stimulus=' + stimulus, '+log=' + log, '+cycles=%d' % len(inputs)],
+                   check=True, stdout=subprocess.DEVNULL)
+    latency, events = parse_log(log)
+    for item in expected:
+        item['cycle'] += latency
+    tally.check(len(events) == len(expected), 'standard Ga32: %d east port events, expected %d'
+                % (len(events), len(expected)))
+    for got, want in zip(events, expected):
+        tally.check(got == want, 'standard Ga32: got %s, expected %s' % (got, want))
+
+
 def main():
     os.makedirs(BUILD, exist_ok=True)
     binary = build()
     tally = Tally()
+    standard_checks(binary, tally)
     for path in sorted(glob.glob(os.path.join(ROOT, 'tests', 'cases', 'despread_*.json'))):
         with open(path) as handle:
             case = json.load(handle)

@@ -18,6 +18,12 @@ DONE_DELAY = 11
 LAST_PAIR = 543
 STF = np.concatenate([GB128, GB128, -GB128, -GA128])
 
+# IEEE 802.11ad sequences as transmitted, first chip first
+STANDARD_GA128_HEAD = '++-------+-++--+'
+STANDARD_GB128_HEAD = '--+++++++-+--++-'
+STANDARD_GA128_HEX = 'c059cf563fa6cf56c059cf56c05930a9'
+STANDARD_GB128_HEX = '3fa630a9c05930a9c059cf56c05930a9'
+
 
 class Tally:
     def __init__(self):
@@ -211,10 +217,55 @@ def model_checks(tally):
         tally.check(np.max(np.abs(estimate - response)) < 1e-9, 'multipath cancellation, trial %d' % trial)
 
 
+def signs(text):
+    return np.array([1 if sign == '+' else -1 for sign in text])
+
+
+def hex_signs(text):
+    bits = bin(int(text, 16))[2:].zfill(4 * len(text))
+    return np.array([1 if bit == '1' else -1 for bit in bits])
+
+
+def standard_checks(binary, tally):
+    ga = hex_signs(STANDARD_GA128_HEX)
+    gb = hex_signs(STANDARD_GB128_HEX)
+    tally.check(np.array_equal(ga[:16], signs(STANDARD_GA128_HEAD)), 'typed Ga128 head and hex disagree')
+    tally.check(np.array_equal(gb[:16], signs(STANDARD_GB128_HEAD)), 'typed Gb128 head and hex disagree')
+
+    # model sequences
+    tally.check(np.array_equal(GA128[:16], signs(STANDARD_GA128_HEAD)), 'model Ga128 begins %s' % GA128[:16])
+    tally.check(np.array_equal(GB128[:16], signs(STANDARD_GB128_HEAD)), 'model Gb128 begins %s' % GB128[:16])
+    tally.check(np.array_equal(GA128, ga), 'model Ga128 differs from the hex')
+    tally.check(np.array_equal(GB128, gb), 'model Gb128 differs from the hex')
+
+    # single path through the RTL with a CEF built from the typed sequences
+    cef = np.concatenate([-gb, -ga, gb, -ga, -gb, ga, -gb, -ga, -gb])
+    gain = 23 - 11j
+    received = rotated(cef, 0) * gain
+    chips = [(int(round(chip.real)), int(round(chip.imag))) for chip in received]
+    start = 4
+    valid = np.zeros(start + len(chips) // 2 + 32, dtype=bool)
+    valid[start:start + len(chips) // 2] = True
+    stimulus = os.path.join(BUILD, 'standard.hex')
+    log = os.path.join(BUILD, 'standard.log')
+    write_stimulus(stimulus, valid, [(start, True)], chips)
+    subprocess.run([binary, '+stimulus=' + stimulus, '+log=' + log, '+cycles=%d' % len(valid), '+read_gap=0'],
+                   check=True, stdout=subprocess.DEVNULL)
+    events = parse_log(log)
+    expected = tap_words([(1024 * 23, -1024 * 11)] + [(0, 0)] * 63)
+    tally.check(events['D'] == [(start + LAST_PAIR + DONE_DELAY, 0)],
+                'standard CEF: estimate_done %s' % events['D'])
+    readback = {addr: data for _, read_set, addr, data in events['B'] if read_set == 0}
+    wrong = [addr for addr in range(32) if readback.get(addr) != expected[addr]]
+    tally.check(not wrong, 'standard CEF: tap words %s differ, word 0 %016x, expected %016x'
+                % (wrong, readback.get(0, 0), expected[0]))
+
+
 def main():
     os.makedirs(BUILD, exist_ok=True)
     binary = build()
     tally = Tally()
+    standard_checks(binary, tally)
     model_checks(tally)
     for path in sorted(glob.glob(os.path.join(ROOT, 'tests', 'cases', 'golay_*.json'))):
         with open(path) as handle:
