@@ -10,6 +10,8 @@ module fde_block_buffer (
   input  logic        pair_cef,
   input  logic        fifo_ready,
   input  logic        overflow_event,
+  input  logic        path_valid,
+  input  logic [4:0]  path_shift,
   output logic        chain_enable,
   output logic        chain_first,
   output logic [11:0] chain_even,
@@ -38,6 +40,8 @@ module fde_block_buffer (
   localparam int GAP_CYCLES = 8;
   localparam int OVERRUN_PAIRS = 224;
   localparam int EARLY_WINDOW_LIMIT = 32;
+  localparam int IDLE_PUSH = 16;
+  localparam int DUMMY_IDLE = 64;
   localparam int CHAIN_LATENCY = fde_pkg::FFT_LATENCY + fde_pkg::EQ_LATENCY + fde_pkg::IFFT_LATENCY;
   localparam int HISTORY = (CHAIN_LATENCY + 240 + 255) / 256 - 1;
 
@@ -77,7 +81,7 @@ module fde_block_buffer (
     in_cef <= pair_cef;
   end
 
-  assign drop = cmd_start | ~cfg_enable;
+  assign drop = cmd_start;
 
   // frame state at the arrival side
   logic        grid_active;
@@ -90,22 +94,42 @@ module fde_block_buffer (
   logic        frame_live;
   logic [9:0]  symbol_remaining;
   logic [15:0] symbol_index;
+  logic [4:0]  grid_shift;
   logic        grid_keep;
   logic        grid_end;
   logic        cef_arrival;
   logic        symbol_valid_next;
+  logic        reference_done;
+  logic        frame_numbered;
+  logic        frame_finished;
+  logic        shift_accept;
+  logic        early_push;
+  logic        cef_push;
+  logic        next_keep;
+  logic [4:0]  idle_count;
 
   logic        progress_active;
   logic [8:0]  progress_remaining;
   fde_pkg::window_tag_t progress_tag;
   logic        progress_end;
   logic        progress_busy;
+  logic        progress_early;
+  logic        progress_capture;
 
   assign cef_arrival = in_valid & in_cef;
+  assign reference_done = symbol_valid_next & ~in_lost & ~drop & (symbol_index == 16'd0);
   assign grid_keep = (grid_lead == 2'd0) & (grid_first_symbol <= {1'b0, frame_bits});
+  assign next_keep = (grid_lead == 2'd0) & (grid_first_symbol + 17'(SYMBOLS_PER_BLOCK) <= {1'b0, frame_bits});
   assign grid_end = in_valid & grid_active & (grid_remaining == 9'd1);
-  assign progress_end = in_valid & progress_active & (progress_remaining == 9'd1);
+  assign shift_accept = path_valid & grid_active & ~cef_arrival
+                      & ((grid_lead != 2'd0) | ((grid_block == 13'd0) & ~grid_end & ~early_push));
+  assign progress_end = (in_valid & progress_active & (progress_remaining == 9'd1)) | progress_early;
   assign progress_busy = progress_active & ~progress_end;
+
+  // A cef start after the frame's last symbol ends the kept window in progress at once. When the shift
+  // has held the grid back, the frame's last block is the next one, which then runs as the progress window.
+  assign cef_push = cef_arrival & frame_finished & grid_active & grid_keep;
+  assign progress_capture = cef_arrival & ~progress_busy & (~cef_push | next_keep);
 
   always_ff @(posedge unit_clk) begin
     if (rst || drop) begin
@@ -115,7 +139,7 @@ module fde_block_buffer (
     end else if (cef_arrival) begin
       grid_active <= 1'b1;
       frame_live <= ~in_lost;
-      progress_active <= progress_busy | (grid_active & ~grid_end);
+      progress_active <= progress_busy | (progress_capture & grid_active & (cef_push | ~grid_end));
     end else begin
       if (progress_end) begin
         progress_active <= 1'b0;
@@ -144,7 +168,7 @@ module fde_block_buffer (
     if (rst) begin
       break_valid <= 1'b0;
     end else begin
-      break_valid <= in_lost & frame_live & ~cef_arrival & ~drop;
+      break_valid <= in_lost & frame_live & frame_numbered & ~cef_arrival & ~drop;
     end
   end
 
@@ -154,12 +178,40 @@ module fde_block_buffer (
 
   assign symbol_valid_next = in_valid & frame_live & ~in_cef & (symbol_remaining == 10'd1);
 
-  // grid counters
+  // frame numbers
+  // A frame takes its number when its reference symbol completes, so cef starts that never reach it
+  // take none and cannot alias a frame whose soft bits still wait.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       frame_number <= 2'd0;
-    end else if (cef_arrival && !drop) begin
+    end else if (reference_done) begin
       frame_number <= frame_number + 2'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst || drop || cef_arrival) begin
+      frame_numbered <= 1'b0;
+    end else if (reference_done) begin
+      frame_numbered <= 1'b1;
+    end
+  end
+
+  // all symbols of the frame arrived
+  always_ff @(posedge unit_clk) begin
+    if (rst || drop || cef_arrival) begin
+      frame_finished <= 1'b0;
+    end else if (symbol_valid_next && !in_lost && symbol_index == frame_bits) begin
+      frame_finished <= 1'b1;
+    end
+  end
+
+  // pairs stopped
+  always_ff @(posedge unit_clk) begin
+    if (rst || in_valid) begin
+      idle_count <= 5'd0;
+    end else if (idle_count != 5'(IDLE_PUSH)) begin
+      idle_count <= idle_count + 5'd1;
     end
   end
 
@@ -167,6 +219,29 @@ module fde_block_buffer (
   logic early_window;
 
   assign early_window = grid_active & ~progress_busy & (grid_remaining <= 9'(EARLY_WINDOW_LIMIT));
+
+  // The shift of the strongest path delays the window of block 0 and every later one. An early push ends
+  // the window in progress without its last pairs, which only a finished frame allows, and keeps the grid.
+  logic [4:0] shift_pending;
+  logic [8:0] shift_pairs;
+
+  always_comb begin
+    if (grid_lead == 2'd0) begin
+      shift_pairs = shift_accept ? 9'(path_shift) : 9'd0;
+    end else if (grid_end && grid_lead == 2'd1) begin
+      shift_pairs = shift_accept ? 9'(path_shift) : 9'(shift_pending);
+    end else begin
+      shift_pairs = 9'd0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (cef_arrival) begin
+      shift_pending <= 5'd0;
+    end else if (shift_accept) begin
+      shift_pending <= path_shift;
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (cef_arrival) begin
@@ -179,29 +254,46 @@ module fde_block_buffer (
       end
       grid_block <= 13'd0;
       grid_first_symbol <= 17'd0;
+      grid_shift <= 5'd0;
       frame_bits <= cfg_frame_bits;
-    end else if (in_valid && grid_active) begin
-      if (grid_end) begin
-        grid_remaining <= 9'(BLOCK_PAIRS);
+    end else if (grid_active) begin
+      if (early_push) begin
+        grid_remaining <= grid_remaining + 9'(BLOCK_PAIRS);
+        grid_block <= grid_block + 13'd1;
+        grid_first_symbol <= grid_first_symbol + 17'(SYMBOLS_PER_BLOCK);
+      end else if (grid_end) begin
+        grid_remaining <= 9'(BLOCK_PAIRS) + shift_pairs;
         if (grid_lead != 2'd0) begin
           grid_lead <= grid_lead - 2'd1;
         end else begin
           grid_block <= grid_block + 13'd1;
           grid_first_symbol <= grid_first_symbol + 17'(SYMBOLS_PER_BLOCK);
         end
+      end else if (in_valid) begin
+        grid_remaining <= grid_remaining - 9'd1 + shift_pairs;
       end else begin
-        grid_remaining <= grid_remaining - 9'd1;
+        grid_remaining <= grid_remaining + shift_pairs;
+      end
+      if (shift_accept) begin
+        grid_shift <= path_shift;
       end
     end
   end
 
   // old-grid window in progress at a cef start
   always_ff @(posedge unit_clk) begin
-    if (cef_arrival && !progress_busy) begin
+    if (progress_capture && cef_push) begin
+      progress_remaining <= grid_remaining - 9'd1 + 9'(BLOCK_PAIRS);
+      progress_tag.frame <= frame_number;
+      progress_tag.block <= grid_block[7:0] + 8'd1;
+      progress_tag.keep <= ~broken;
+      progress_tag.shift <= grid_shift;
+    end else if (progress_capture) begin
       progress_remaining <= grid_remaining - 9'd1;
       progress_tag.frame <= frame_number;
       progress_tag.block <= grid_block[7:0];
       progress_tag.keep <= grid_keep & ~frame_live & ~broken;
+      progress_tag.shift <= grid_shift;
     end else if (in_valid && progress_active) begin
       progress_remaining <= progress_remaining - 9'd1;
     end
@@ -212,7 +304,7 @@ module fde_block_buffer (
     if (rst) begin
       cut_valid <= 1'b0;
     end else begin
-      cut_valid <= cef_arrival & frame_live & ~drop;
+      cut_valid <= cef_arrival & frame_live & frame_numbered & ~drop;
     end
   end
 
@@ -251,7 +343,7 @@ module fde_block_buffer (
   end
 
   always_ff @(posedge unit_clk) begin
-    symbol_frame <= frame_number;
+    symbol_frame <= reference_done ? frame_number + 2'd1 : frame_number;
     symbol_reference <= symbol_index == 16'd0;
     symbol_last <= symbol_index == frame_bits;
   end
@@ -277,18 +369,28 @@ module fde_block_buffer (
   fde_pkg::window_tag_t push_tag;
   logic [8:0]  push_start;
 
-  assign window_push = grid_end | progress_end;
-  assign push_start = arrival_address - 9'd255;
+  // the frame's last kept windows leave without the pairs that follow the frame once the pairs stop
+  logic queue_empty;
+
+  logic pairs_stopped;
+
+  assign pairs_stopped = ~in_valid & (idle_count == 5'(IDLE_PUSH)) & queue_empty;
+  assign progress_early = progress_active & progress_tag.keep & pairs_stopped;
+  assign early_push = frame_finished & grid_active & grid_keep & pairs_stopped & ~progress_early;
+  assign window_push = grid_end | progress_end | early_push | cef_push;
+  assign push_start = arrival_address + (progress_end ? progress_remaining : grid_remaining) - 9'd256;
 
   always_comb begin
     if (progress_end) begin
       push_tag.frame = progress_tag.frame;
       push_tag.block = progress_tag.block;
       push_tag.keep = progress_tag.keep & ~broken & ~in_lost;
+      push_tag.shift = progress_tag.shift;
     end else begin
       push_tag.frame = frame_number;
       push_tag.block = grid_block[7:0];
       push_tag.keep = grid_keep & ~(cef_arrival & frame_live) & ~broken & ~in_lost;
+      push_tag.shift = grid_shift;
     end
   end
 
@@ -347,6 +449,7 @@ module fde_block_buffer (
   logic [8:0]  read_address;
 
   assign write_grant = (queue_count != 3'd0) & ~(read_request & (read_address[0] == write_address[0]));
+  assign queue_empty = queue_count == 3'd0;
 
   always_ff @(posedge unit_clk) begin
     if (in_valid) begin
@@ -389,7 +492,7 @@ module fde_block_buffer (
     if (rst || drop) begin
       windows_ready <= 3'd0;
     end else begin
-      windows_ready <= windows_ready + 3'(write_grant & queue_end[queue_read]) - 3'(window_take);
+      windows_ready <= windows_ready + 3'(write_grant & queue_end[queue_read]) + 3'(early_push | progress_early) - 3'(window_take);
     end
   end
 
@@ -399,26 +502,60 @@ module fde_block_buffer (
   fde_pkg::window_tag_t read_tag;
   logic [8:0]  overrun_pairs;
 
-  // a drop window is skipped when none of the windows that the chain still holds carries kept data,
-  // because then nothing needs it to move on
+  // A drop window is skipped when none of the windows that the chain still holds carries kept data,
+  // because then nothing needs it to move on, and when a dummy window has already taken its place.
+  logic [1:0] dummy_credit;
+
   assign window_done = ~read_request | (read_count == 8'd255);
   assign window_take = (windows_ready != 3'd0) & window_done;
-  assign window_skip = ~pending_tag[pending_read].keep & (keep_history == '0);
+  assign window_skip = ~pending_tag[pending_read].keep & ((keep_history == '0) | (dummy_credit != 2'd0));
   assign window_start = window_take & ~window_skip;
 
+  // Dummy windows carry the last kept windows out of the chain when no window comes in time, once the
+  // arrival side has no kept window to come: at once when the pairs have stopped, else after DUMMY_IDLE
+  // free cycles of the chain.
+  logic [7:0] free_cycles;
+  logic       dummy_start;
+  logic       kept_to_come;
+
+  assign kept_to_come = (frame_live & (grid_lead == 2'd0)) | (frame_finished & grid_active & grid_keep)
+                      | (progress_active & progress_tag.keep);
+  assign dummy_start = (keep_history != '0) & window_done & (windows_ready == 3'd0) & ~kept_to_come
+                     & ((idle_count == 5'(IDLE_PUSH)) | (free_cycles == 8'(DUMMY_IDLE)));
+
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (rst || drop || (window_start && pending_tag[pending_read].keep)) begin
+      dummy_credit <= 2'd0;
+    end else if (dummy_start && dummy_credit != 2'd3) begin
+      dummy_credit <= dummy_credit + 2'd1;
+    end else if (window_take && window_skip && dummy_credit != 2'd0) begin
+      dummy_credit <= dummy_credit - 2'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst || window_start || dummy_start || read_request) begin
+      free_cycles <= 8'd0;
+    end else if (free_cycles != 8'(DUMMY_IDLE)) begin
+      free_cycles <= free_cycles + 8'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst || drop) begin
       keep_history <= '0;
     end else if (window_start) begin
       keep_history <= {keep_history[HISTORY-2:0], pending_tag[pending_read].keep};
+    end else if (dummy_start) begin
+      keep_history <= {keep_history[HISTORY-2:0], 1'b0};
     end
   end
-  assign overrun_pairs = arrival_address - pending_start[pending_read] - 9'd256;
+  assign overrun_pairs = arrival_address - pending_start[pending_read];
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       read_request <= 1'b0;
-    end else if (window_start) begin
+    end else if (window_start || dummy_start) begin
       read_request <= 1'b1;
     end else if (window_done) begin
       read_request <= 1'b0;
@@ -431,7 +568,14 @@ module fde_block_buffer (
       read_address <= pending_start[pending_read];
       read_tag.frame <= pending_tag[pending_read].frame;
       read_tag.block <= pending_tag[pending_read].block;
-      read_tag.keep <= pending_tag[pending_read].keep & (overrun_pairs < 9'(OVERRUN_PAIRS));
+      read_tag.keep <= pending_tag[pending_read].keep & (overrun_pairs < 9'(256 + OVERRUN_PAIRS));
+      read_tag.shift <= pending_tag[pending_read].shift;
+    end else if (dummy_start) begin
+      read_count <= 8'd0;
+      read_tag.frame <= frame_number;
+      read_tag.block <= 8'd0;
+      read_tag.keep <= 1'b0;
+      read_tag.shift <= 5'd0;
     end else begin
       read_count <= read_count + 8'd1;
       read_address <= read_address + 9'd1;
@@ -541,7 +685,8 @@ module fde_block_buffer (
     if (rst) begin
       busy <= 1'b1;
     end else begin
-      busy <= enable_q | read_request | stage1_valid | stage2_valid | stage3_valid | chain_enable | (queue_count != 3'd0);
+      busy <= enable_q | read_request | stage1_valid | stage2_valid | stage3_valid | chain_enable | (queue_count != 3'd0)
+            | (keep_history != '0) | kept_to_come | frame_live;
     end
   end
 

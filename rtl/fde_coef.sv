@@ -19,6 +19,10 @@ module fde_coef #(
   input  logic [15:0] cfg_noise_var,
   output logic        abort_event,
 
+  // strongest path, for the kept part of each window
+  output logic        path_valid,
+  output logic [4:0]  path_shift,
+
   // weight banks towards the multiplier
   input  logic        chain_enable,
   output logic        weights_ready,
@@ -143,13 +147,33 @@ module fde_coef #(
   assign bound_load = (time_count == 10'(TAP_TIME + 2));
   assign bound_add = (time_count > 10'(TAP_TIME + 2)) && (time_count <= 10'(TAP_TIME + 33));
 
+  logic [5:0] path_delay;
+
   fde_coef_bound u_bound (
-    .clk      (core_clk),
-    .taps     (taps),
-    .load     (bound_load),
-    .add      (bound_add),
-    .tap_shift(tap_shift)
+    .clk       (core_clk),
+    .taps      (taps),
+    .load      (bound_load),
+    .add       (bound_add),
+    .tap_shift (tap_shift),
+    .path_delay(path_delay)
   );
+
+  // kept chips move two earlier for every two taps that the strongest path lies beyond tap 32
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      path_valid <= 1'b0;
+    end else begin
+      path_valid <= running & ~cef_start & (time_count == 10'(TAP_TIME + 34));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (path_delay > 6'd32) begin
+      path_shift <= 5'((path_delay - 6'd31) >> 1);
+    end else begin
+      path_shift <= 5'd0;
+    end
+  end
 
   // element positions along the lanes, counted from the first pass element
   logic [7:0] pre_position;

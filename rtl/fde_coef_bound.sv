@@ -3,7 +3,8 @@ module fde_coef_bound (
   input  logic [63:0] taps,
   input  logic        load,
   input  logic        add,
-  output logic [4:0]  tap_shift
+  output logic [4:0]  tap_shift,
+  output logic [5:0]  path_delay
 );
 
   // magnitude bound of each tap, max + min / 2 + 2 on the one's complement magnitudes
@@ -31,6 +32,43 @@ module fde_coef_bound (
 
   always_ff @(posedge clk) begin
     pair <= 17'(larger[0]) + 17'(smaller[0] >> 1) + 17'(larger[1]) + 17'(smaller[1] >> 1) + 17'd4;
+  end
+
+  // strongest tap of the word, the lower index on a tie
+  logic [15:0] metric [2];
+  logic [15:0] word_metric;
+  logic        word_lane;
+
+  for (genvar tap = 0; tap < 2; tap++) begin : g_metric
+    assign metric[tap] = 16'(larger[tap]) + 16'(smaller[tap] >> 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (metric[1] > metric[0]) begin
+      word_metric <= metric[1];
+      word_lane <= 1'b1;
+    end else begin
+      word_metric <= metric[0];
+      word_lane <= 1'b0;
+    end
+  end
+
+  // strongest tap of the estimate
+  logic [4:0]  word_count;
+  logic [15:0] best_metric;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      word_count <= 5'd1;
+      best_metric <= word_metric;
+      path_delay <= {5'd0, word_lane};
+    end else if (add) begin
+      word_count <= word_count + 5'd1;
+      if (word_metric > best_metric) begin
+        best_metric <= word_metric;
+        path_delay <= {word_count, word_lane};
+      end
+    end
   end
 
   // total over the 32 words, plus an eighth for the rounding inside the transform

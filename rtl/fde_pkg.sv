@@ -23,6 +23,7 @@ package fde_pkg;
     logic [1:0] frame;
     logic [7:0] block;
     logic       keep;
+    logic [4:0] shift;
   } window_tag_t;
 
   parameter int FFT_LATENCY = 277;

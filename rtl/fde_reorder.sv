@@ -77,7 +77,7 @@ module fde_reorder
   logic drop;
   logic enable_q;
 
-  assign drop = cmd_start | ~cfg_enable;
+  assign drop = cmd_start;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -137,33 +137,68 @@ module fde_reorder
   assign fft_keep = tag_memory[spectrum_read].keep;
 
   // ifft output index and window tag
-  fde_pkg::window_tag_t current_tag;
+  // The tag of the window that leaves the ifft next is registered ahead of its first word, because a
+  // shifted window keeps words from index 0 on.
+  logic       upcoming_keep;
+  logic [1:0] upcoming_frame;
+  logic [7:0] upcoming_block;
+  logic [9:0] upcoming_base;
+  logic [7:0] upcoming_first;
+  logic [7:0] upcoming_last;
+  logic       current_keep;
+  logic [1:0] current_frame;
+  logic [7:0] current_block;
   logic [9:0] current_base;
+  logic [7:0] current_first;
+  logic [7:0] current_last;
+  logic       window_keep;
+  logic [1:0] window_frame;
+  logic [7:0] window_block;
+  logic [9:0] window_base;
+  logic [7:0] window_first;
+  logic [7:0] window_last;
   logic [7:0] next_index;
   logic [7:0] index;
   logic       kept;
 
-  assign index = ifft_first ? 8'd0 : next_index;
-  assign kept = chain_enable & current_tag.keep & (index >= 8'(FIRST_KEPT)) & (index <= 8'(LAST_KEPT));
+  always_ff @(posedge unit_clk) begin
+    upcoming_keep <= tag_memory[tag_read].keep;
+    upcoming_frame <= tag_memory[tag_read].frame;
+    upcoming_block <= tag_memory[tag_read].block;
+    upcoming_base <= block_base(tag_memory[tag_read].block[4:0]) - 10'(FIRST_KEPT) + 10'(tag_memory[tag_read].shift);
+    upcoming_first <= 8'(FIRST_KEPT) - 8'(tag_memory[tag_read].shift);
+    upcoming_last <= 8'(LAST_KEPT) - 8'(tag_memory[tag_read].shift);
+  end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      current_tag.keep <= 1'b0;
+      current_keep <= 1'b0;
     end else if (tag_pop) begin
-      current_tag.keep <= tag_memory[tag_read].keep;
+      current_keep <= upcoming_keep;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (tag_pop) begin
-      current_tag.frame <= tag_memory[tag_read].frame;
-      current_tag.block <= tag_memory[tag_read].block;
-      current_base <= block_base(tag_memory[tag_read].block[4:0]) - 10'(FIRST_KEPT);
+      current_frame <= upcoming_frame;
+      current_block <= upcoming_block;
+      current_base <= upcoming_base;
+      current_first <= upcoming_first;
+      current_last <= upcoming_last;
     end
     if (chain_enable) begin
       next_index <= index + 8'd1;
     end
   end
+
+  assign window_keep = ifft_first ? upcoming_keep : current_keep;
+  assign window_frame = ifft_first ? upcoming_frame : current_frame;
+  assign window_block = ifft_first ? upcoming_block : current_block;
+  assign window_base = ifft_first ? upcoming_base : current_base;
+  assign window_first = ifft_first ? upcoming_first : current_first;
+  assign window_last = ifft_first ? upcoming_last : current_last;
+  assign index = ifft_first ? 8'd0 : next_index;
+  assign kept = chain_enable & window_keep & (index >= window_first) & (index <= window_last);
 
   // join the lanes, two saturated chips a word
   logic        join_valid;
@@ -183,7 +218,7 @@ module fde_reorder
     join_word[23:16] <= saturate8(ifft_out1[W-1:0]);
     join_word[15:8] <= saturate8(ifft_out0[2*W-1:W]);
     join_word[7:0] <= saturate8(ifft_out0[W-1:0]);
-    join_address <= current_base + 10'(index);
+    join_address <= window_base + 10'(index);
   end
 
   // write progress per block
@@ -194,8 +229,8 @@ module fde_reorder
   logic [2:0]  slot;
   logic        block_opening;
 
-  assign slot = current_tag.block[2:0];
-  assign block_opening = kept & (index == 8'(FIRST_KEPT));
+  assign slot = window_block[2:0];
+  assign block_opening = kept & (index == window_first);
 
   always_ff @(posedge unit_clk) begin
     for (int i = 0; i < BLOCKS; i++) begin
@@ -212,8 +247,8 @@ module fde_reorder
   always_ff @(posedge unit_clk) begin
     if (kept) begin
       if (block_opening) begin
-        block_frame[slot] <= current_tag.frame;
-        block_number[slot] <= current_tag.block;
+        block_frame[slot] <= window_frame;
+        block_number[slot] <= window_block;
         block_words[slot] <= 8'd1;
       end else begin
         block_words[slot] <= block_words[slot] + 8'd1;
@@ -299,8 +334,8 @@ module fde_reorder
   end
 
   // symbol complete timestamps
-  logic [10:0] now;
-  logic [10:0] due_memory [TIMESTAMP_DEPTH];
+  logic [11:0] now;
+  logic [11:0] due_memory [TIMESTAMP_DEPTH];
   logic [1:0]  frame_memory [TIMESTAMP_DEPTH];
   logic        reference_memory [TIMESTAMP_DEPTH];
   logic        last_memory [TIMESTAMP_DEPTH];
@@ -309,7 +344,8 @@ module fde_reorder
   logic [TIMESTAMP_POINTER-1:0] stamp_read;
   logic [TIMESTAMP_POINTER:0]   stamp_count;
   logic        head_ready;
-  logic [10:0] head_due;
+  logic [11:0] head_due;
+  logic [11:0] head_age;
   logic [1:0]  head_frame;
   logic        head_reference;
   logic        head_last;
@@ -317,20 +353,23 @@ module fde_reorder
   logic        release_now;
   logic        stamp_push;
 
+  // An entry leaves once its due time is reached, so one that falls due in the cycle after a release
+  // leaves a cycle late instead of waiting for the time to wrap.
   assign stamp_push = (symbol_valid | break_valid) & ~drop;
-  assign release_now = head_ready & (head_due == now) & ~drop;
+  assign head_age = now - head_due;
+  assign release_now = head_ready & ~head_age[11] & ~drop;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      now <= 11'd0;
+      now <= 12'd0;
     end else begin
-      now <= now + 11'd1;
+      now <= now + 12'd1;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (stamp_push) begin
-      due_memory[stamp_write] <= now + 11'(DUE_OFFSET);
+      due_memory[stamp_write] <= now + 12'(DUE_OFFSET);
       frame_memory[stamp_write] <= break_valid ? break_frame : symbol_frame;
       reference_memory[stamp_write] <= symbol_reference & ~break_valid;
       last_memory[stamp_write] <= symbol_last;
@@ -528,18 +567,33 @@ module fde_reorder
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       frame_open <= 1'b0;
-    end else if (send && decide_first) begin
-      frame_open <= 1'b1;
     end else if (send_abort || (send && send_end) || rearm_abort) begin
       frame_open <= 1'b0;
+    end else if (send && decide_first) begin
+      frame_open <= 1'b1;
     end
   end
 
   // a re-arm closes an open frame with an abort marker once the burst in flight has left
   logic rearm_pending;
   logic burst_active;
+  logic data_active;
 
   assign rearm_abort = rearm_pending & frame_open & ~burst_active & ~decide_valid;
+
+  // a release abort also waits for the burst in flight, so the marker follows every soft bit sent
+  logic release_abort;
+  logic release_abort_pending;
+
+  assign release_abort = (send_abort | release_abort_pending) & ~data_active;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      release_abort_pending <= 1'b0;
+    end else begin
+      release_abort_pending <= (send_abort | release_abort_pending) & data_active;
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -599,7 +653,8 @@ module fde_reorder
   logic       stage3_abort;
   logic [31:0] read_word [4];
 
-  assign burst_active = read_request | stage1_valid | stage2_valid | stage3_valid | abort_request | stage1_abort | stage2_abort | stage3_abort;
+  assign data_active = read_request | stage1_valid | stage2_valid | stage3_valid;
+  assign burst_active = data_active | abort_request | stage1_abort | stage2_abort | stage3_abort;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -617,7 +672,7 @@ module fde_reorder
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       word_valid <= stage3_valid;
-      abort_request <= send_abort | rearm_abort;
+      abort_request <= release_abort | rearm_abort;
       stage1_abort <= abort_request;
       stage2_abort <= stage1_abort;
       stage3_abort <= stage2_abort;
@@ -672,7 +727,7 @@ module fde_reorder
     if (rst) begin
       busy <= 1'b1;
     end else begin
-      busy <= enable_q | (stamp_count != '0) | (tag_count != 3'd0) | join_valid | (macro_enable != 4'd0) | check_valid | lookup_valid | decide_valid | rearm_pending | burst_active | word_valid | abort;
+      busy <= enable_q | (stamp_count != '0) | (tag_count != 3'd0) | join_valid | (macro_enable != 4'd0) | check_valid | lookup_valid | decide_valid | rearm_pending | release_abort_pending | burst_active | word_valid | abort;
     end
   end
 

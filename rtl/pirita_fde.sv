@@ -120,6 +120,8 @@ module pirita_fde (
   logic [4:0]  tap_read_addr;
   logic [63:0] tap_read_data;
   logic        coef_abort_event;
+  logic        path_valid;
+  logic [4:0]  path_shift;
   logic        weights_ready;
   logic        weights_bank;
   logic        coef_read_bank;
@@ -166,6 +168,8 @@ module pirita_fde (
     .pair_cef        (pair_cef),
     .fifo_ready      (fifo_ready),
     .overflow_event  (overflow_event),
+    .path_valid      (path_valid),
+    .path_shift      (path_shift),
     .chain_enable    (chain_enable),
     .chain_first     (chain_first),
     .chain_even      (chain_even),
@@ -184,11 +188,16 @@ module pirita_fde (
     .block_started   (block_started)
   );
 
+  // the correlator sees only the pairs that the enabled receiver takes
+  logic golay_valid;
+
+  assign golay_valid = pair_valid & cfg_enable;
+
   fde_golay u_golay (
     .clk            (clk_core),
     .rst            (core_rst),
     .scan_en        (scan_en),
-    .pair_valid     (pair_valid),
+    .pair_valid     (golay_valid),
     .pair_data      (pair_data),
     .pair_cef       (pair_cef),
     .cef_start      (cef_start),
@@ -216,6 +225,8 @@ module pirita_fde (
     .cfg_mmse       (cfg_mmse),
     .cfg_noise_var  (cfg_noise_var),
     .abort_event    (coef_abort_event),
+    .path_valid     (path_valid),
+    .path_shift     (path_shift),
     .chain_enable   (chain_enable),
     .weights_ready  (weights_ready),
     .weights_bank   (weights_bank),
