@@ -126,10 +126,12 @@ module fde_block_buffer (
   assign progress_end = (in_valid & progress_active & (progress_remaining == 9'd1)) | progress_early;
   assign progress_busy = progress_active & ~progress_end;
 
-  // A cef start after the frame's last symbol ends the kept window in progress at once. When the shift
-  // has held the grid back, the frame's last block is the next one, which then runs as the progress window.
-  assign cef_push = cef_arrival & frame_finished & grid_active & grid_keep;
-  assign progress_capture = cef_arrival & ~progress_busy & (~cef_push | next_keep);
+  // When the shift has held the grid back so that the frame's last symbol lies in the next block, a cef
+  // start after that symbol ends the kept window in progress at once, and the next block runs as the
+  // progress window. Otherwise the window in progress becomes the progress window, kept when its frame
+  // has ended.
+  assign cef_push = cef_arrival & frame_finished & grid_active & grid_keep & next_keep;
+  assign progress_capture = cef_arrival & ~progress_busy;
 
   always_ff @(posedge unit_clk) begin
     if (rst || drop) begin
@@ -218,7 +220,7 @@ module fde_block_buffer (
   // start the new grid one window earlier when the old window in progress is about to end
   logic early_window;
 
-  assign early_window = grid_active & ~progress_busy & (grid_remaining <= 9'(EARLY_WINDOW_LIMIT));
+  assign early_window = grid_active & ~progress_busy & ~cef_push & (grid_remaining <= 9'(EARLY_WINDOW_LIMIT));
 
   // The shift of the strongest path delays the window of block 0 and every later one. An early push ends
   // the window in progress without its last pairs, which only a finished frame allows, and keeps the grid.
@@ -512,15 +514,15 @@ module fde_block_buffer (
   assign window_start = window_take & ~window_skip;
 
   // Dummy windows carry the last kept windows out of the chain when no window comes in time, once the
-  // arrival side has no kept window to come: at once when the pairs have stopped, else after DUMMY_IDLE
-  // free cycles of the chain.
+  // arrival side has no kept window to come and no pushed window waits for its last write: at once when
+  // the pairs have stopped, else after DUMMY_IDLE free cycles of the chain.
   logic [7:0] free_cycles;
   logic       dummy_start;
   logic       kept_to_come;
 
   assign kept_to_come = (frame_live & (grid_lead == 2'd0)) | (frame_finished & grid_active & grid_keep)
                       | (progress_active & progress_tag.keep);
-  assign dummy_start = (keep_history != '0) & window_done & (windows_ready == 3'd0) & ~kept_to_come
+  assign dummy_start = (keep_history != '0) & window_done & (pending_count == 3'd0) & ~kept_to_come
                      & ((idle_count == 5'(IDLE_PUSH)) | (free_cycles == 8'(DUMMY_IDLE)));
 
   always_ff @(posedge unit_clk) begin
