@@ -104,6 +104,12 @@ def bit(value, number):
     return (value >> number) & 1
 
 
+def path_metric(tap):
+    larger = max(magnitude(tap[0]), magnitude(tap[1]))
+    smaller = min(magnitude(tap[0]), magnitude(tap[1]))
+    return larger + (smaller >> 1)
+
+
 def block_shift(taps):
     """left shift (negative: right) that brings the summed tap magnitudes below 2^(DATA_WIDTH-1)
 
@@ -111,13 +117,21 @@ def block_shift(taps):
     transform is bounded by the sum, so the butterflies need neither scaling nor saturation; the
     eighth of margin covers the rounding of the rotations
     """
-    total = 0
-    for tap in taps:
-        larger = max(magnitude(tap[0]), magnitude(tap[1]))
-        smaller = min(magnitude(tap[0]), magnitude(tap[1]))
-        total += larger + (smaller >> 1) + 2
+    total = sum(path_metric(tap) + 2 for tap in taps)
     length = (total + (total >> 3)).bit_length()
     return DATA_WIDTH - 1 - max(length, 1)
+
+
+def strongest_path(taps):
+    """index of the largest tap by the bound's magnitude, the lowest on ties"""
+    metrics = [path_metric(tap) for tap in taps]
+    return metrics.index(max(metrics))
+
+
+def window_shift(taps):
+    """pairs by which the windows move later so that the kept chips clear the IFFT's wrap"""
+    delay = strongest_path(taps)
+    return (delay - 31) >> 1 if delay > 32 else 0
 
 
 def normalize(tap, shift):

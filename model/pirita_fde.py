@@ -10,7 +10,7 @@ sys.path.insert(0, str(MODEL.parent))
 sys.path.insert(0, str(MODEL))
 
 import frame
-from coef import equalize, weights
+from coef import equalize, weights, window_shift
 from despread import despread, saturated, soft_bit
 from fft import fft512
 from fixed import saturate, to_unsigned
@@ -46,11 +46,11 @@ class Release:
     event: EastEvent
 
 
-def equalized_block(chips, weight, width=None):
+def equalized_block(chips, weight, width=None, shift=0):
     width = width or package_width()
     bins = fft512(chips, width)
     samples = ifft512(equalize(bins, weight, width), width)
-    return [(saturate(re, 8), saturate(im, 8)) for re, im in samples[32:480]]
+    return [(saturate(re, 8), saturate(im, 8)) for re, im in samples[32 - 2 * shift:480 - 2 * shift]]
 
 
 def soft_value(result):
@@ -61,12 +61,22 @@ def soft_value(result):
 
 def run(chips, cef_starts, settings, trace=None):
     width = settings.width or package_width()
-    frames, windows, stream = frame.timeline(len(chips) // 2, [start // 2 for start in cef_starts],
-                                             settings.frame_bits, settings.afe_period_ps, settings.gaps,
-                                             start_cycles=settings.start_cycles,
-                                             disabled_cycles=settings.disabled_cycles,
-                                             lost_cycles=settings.lost_cycles)
+    cycles = frame.pair_cycles(len(chips) // 2, settings.afe_period_ps, settings.gaps)
+    stream = frame.accepted_stream(cycles, [start // 2 for start in cef_starts], settings.start_cycles,
+                                   settings.disabled_cycles, settings.lost_cycles)
     accepted = [chip for pair in stream.pairs for chip in chips[2 * pair:2 * pair + 2]]
+
+    # taps of every estimate that completes, and the window shift of its strongest path
+    frame_taps = {}
+    for position in stream.cef:
+        cef = 2 * position
+        if len(accepted) >= cef + 2 * frame.CEF_PAIRS + 64:
+            frame_taps[cef] = channel_taps(accepted[cef:cef + 2 * frame.CEF_PAIRS + 64])
+    shifts = {cef // 2: window_shift(taps) for cef, taps in frame_taps.items()}
+    frames, windows = frame.frame_grid(stream, settings.frame_bits, shifts)
+    frame.schedule(frames, windows, stream, frame.chain_latency())
+    kept = {(window.owner, window.block): window for window in windows if window.keep}
+
     blocks = {}
     frame_weights = {}
     events = []
@@ -78,12 +88,14 @@ def run(chips, cef_starts, settings, trace=None):
             continue
         cef = 2 * state.cef_pair
         if cef not in frame_weights:
-            taps = channel_taps(accepted[cef:cef + 2 * frame.CEF_PAIRS + 64])
-            frame_weights[cef] = weights(taps, settings.mmse, settings.noise_var, width)
+            frame_weights[cef] = weights(frame_taps[cef], settings.mmse, settings.noise_var, width)
         key = (cef, symbol.block)
         if key not in blocks:
-            start = cef + 2 * frame.CEF_PAIRS + 448 * symbol.block - 32
-            blocks[key] = equalized_block(accepted[start:start + 512], frame_weights[cef], width)
+            window = kept[(state.cef_pair, symbol.block)]
+            window_chips = []
+            for position in frame.window_pairs(window, stream):
+                window_chips += [(0, 0)] * 2 if position is None else accepted[2 * position:2 * position + 2]
+            blocks[key] = equalized_block(window_chips, frame_weights[cef], width, window.shift)
         offset = 32 * (symbol.index % frame.SYMBOLS_PER_BLOCK)
         z = despread(blocks[key][offset:offset + 32])
         if symbol.index == 0:

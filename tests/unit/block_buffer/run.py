@@ -30,6 +30,11 @@ def pair_value(pair):
     return pair % (1 << 23)
 
 
+def path_cycles(case, cycles):
+    """path_valid pulses as (cycle, shift), given as a delay after a pair reaches the input register"""
+    return [(cycles[pair] + 1 + delay, shift) for pair, delay, shift in case.get("paths", [])]
+
+
 def stimulus(case, cycles):
     total = cycles[-1] + TAIL_CYCLES
     words = [0] * total
@@ -39,17 +44,19 @@ def stimulus(case, cycles):
         words[cycle] &= ~(1 << 26)
     for cycle in case.get("start_cycles", []):
         words[cycle] |= 1 << 25
+    for cycle, shift in path_cycles(case, cycles):
+        words[cycle] |= 1 << 28 | shift << 29
     cef = {pair for pair in case["cef_pairs"]}
     for pair, cycle in enumerate(cycles):
         words[cycle] |= (1 << 24) | pair_value(pair) | ((1 << 23) if pair in cef else 0)
     return words
 
 
-def expected(case, cycles):
+def expected(case, cycles, total):
     stream = frame.accepted_stream(cycles, case["cef_pairs"], case.get("start_cycles", []),
                                    case.get("disabled_cycles", []))
-    frames, windows = frame.frame_grid(stream, case["frame_bits"])
-    frame.schedule(frames, windows, stream, frame.chain_latency())
+    frames, windows = frame.frame_grid(stream, case["frame_bits"], paths=path_cycles(case, cycles), until=total)
+    windows = [window for window in windows if window.start_cycle < total]
     symbols = []
     for state in frames:
         for symbol in state.symbols:
@@ -57,6 +64,46 @@ def expected(case, cycles):
                             symbol.index == state.frame_bits))
     cuts = [(state.number, state.complete_blocks) for state in frames if state.complete_blocks is not None]
     return windows, symbols, cuts, stream
+
+
+def rule_windows(case, stream, paths):
+    """kept windows that the rules ask for, frame by frame, without the model's timing
+
+    Each entry is the tag, the window's first position and the last position that belongs to the frame.
+    Frames whose cef start comes before a start command are not followed.
+    """
+    in_cycle = [cycle + 1 for cycle in stream.cycles]
+    starts = sorted(stream.cef)
+    bits = case["frame_bits"]
+    last_drop = max(stream.drops, default=-1)
+    windows = []
+    number = 0
+    for index, cef in enumerate(starts):
+        following = starts[index + 1] if index + 1 < len(starts) else len(stream.cycles)
+        reference = cef + frame.CEF_PAIRS + frame.SYMBOL_PAIRS - 1
+        numbered = reference < following and not any(in_cycle[cef] <= drop <= in_cycle[reference]
+                                                      for drop in stream.drops)
+        if not numbered:
+            continue
+        number = (number + 1) % 4
+        if in_cycle[cef] <= last_drop:
+            continue
+
+        # the shift counts when it comes after the cef start and before block 0's window ends
+        block_end = cef + frame.FIRST_WINDOW_PAIRS + 2 * frame.BLOCK_PAIRS - 1
+        shift = 0
+        for cycle, value in paths:
+            if in_cycle[cef] < cycle < in_cycle[min(block_end, len(in_cycle) - 1)] and (
+                    following == len(stream.cycles) or cycle < in_cycle[following]):
+                shift = value
+        last_symbol = reference + frame.SYMBOL_PAIRS * bits
+        for block in range(bits // frame.SYMBOLS_PER_BLOCK + 1):
+            end = block_end + frame.BLOCK_PAIRS * block + shift
+            if last_symbol >= following and end >= following:
+                break
+            first = end + 1 - frame.WINDOW_PAIRS
+            windows.append(((number, block & 255, 1, shift), first, min(last_symbol, following - 1)))
+    return windows
 
 
 def parse(log):
@@ -67,9 +114,9 @@ def parse(log):
     for line in log.read_text().splitlines():
         fields = line.split()
         if fields[0] == "chain":
-            cycle, first, even, odd, tag_frame, tag_block, keep = fields[1:]
+            cycle, first, even, odd = fields[1:5]
             if first == "1":
-                windows.append({"cycle": int(cycle), "tag": (int(tag_frame), int(tag_block), int(keep)), "words": []})
+                windows.append({"cycle": int(cycle), "tag": tuple(int(field) for field in fields[5:9]), "words": []})
             windows[-1]["words"].append(int(odd, 16) << 12 | int(even, 16))
         elif fields[0] == "symbol":
             symbols.append((int(fields[1]), int(fields[2]), fields[3] == "1", fields[4] == "1"))
@@ -82,7 +129,24 @@ def parse(log):
 
 def model_tag(window):
     block = window.block & 255 if window.block >= 0 else 0
-    return window.frame, block, int(window.keep)
+    return window.frame, block, int(window.keep), window.shift
+
+
+def rule_failures(case, stream, seen_windows, cycles):
+    """the kept windows in the rules' order, each with the frame's pairs where the reorder buffer keeps them"""
+    failures = []
+    wanted = rule_windows(case, stream, path_cycles(case, cycles))
+    after = max(stream.drops, default=-1) + frame.TAKE_CYCLES
+    kept = [window for window in seen_windows if window["tag"][2] == 1 and window["cycle"] > after]
+    if [window["tag"] for window in kept] != [tag for tag, first, last in wanted]:
+        failures.append(f"kept windows {[window['tag'] for window in kept]}, the rules ask for "
+                        f"{[tag for tag, first, last in wanted]}")
+        return failures
+    for window, (tag, first, last) in zip(kept, wanted):
+        offsets = range(frame.LEAD_PAIRS - tag[3], min(last - first, frame.LEAD_PAIRS + frame.BLOCK_PAIRS - 1 - tag[3]) + 1)
+        if any(window["words"][offset] != pair_value(stream.pairs[first + offset]) for offset in offsets):
+            failures.append(f"kept window {tag} at cycle {window['cycle']} lacks some of the frame's pairs")
+    return failures
 
 
 def check_case(path):
@@ -93,11 +157,11 @@ def check_case(path):
     words = stimulus(case, cycles)
     name = path.stem
     stimulus_file = BUILD / f"{name}.hex"
-    stimulus_file.write_text("".join(f"{word:07x}\n" for word in words))
+    stimulus_file.write_text("".join(f"{word:09x}\n" for word in words))
     log = BUILD / f"{name}.log"
     subprocess.run([str(BUILD / "obj" / "tb"), f"+stimulus={stimulus_file}", f"+cycles={len(words)}",
                     f"+frame_bits={case['frame_bits']}", f"+log={log}"], check=True, stdout=subprocess.DEVNULL)
-    windows, symbols, cuts, stream = expected(case, cycles)
+    windows, symbols, cuts, stream = expected(case, cycles, len(words))
     seen_windows, seen_symbols, seen_cuts, peak = parse(log)
     failures = []
     if len(seen_windows) != len(windows):
@@ -107,9 +171,13 @@ def check_case(path):
         tag = model_tag(window)
         if seen["tag"] != tag:
             failures.append(f"window {number} tag {seen['tag']}, expected {tag}")
-        contents = [pair_value(stream.pairs[position]) for position in range(window.end_pair - 256, window.end_pair)]
-        if seen["words"] != contents:
-            failures.append(f"window {number} contents differ")
+
+        # a dummy window's contents mean nothing, and an early window holds whatever the buffer had
+        if not window.dummy:
+            contents = [None if position is None else pair_value(stream.pairs[position])
+                        for position in frame.window_pairs(window, stream)]
+            if any(wanted is not None and word != wanted for word, wanted in zip(seen["words"], contents)):
+                failures.append(f"window {number} contents differ")
         late = max(late, seen["cycle"] - window.start_cycle)
         if not 0 <= seen["cycle"] - window.start_cycle <= START_SLACK:
             failures.append(f"window {number} starts at {seen['cycle']}, expected {window.start_cycle}")
@@ -127,7 +195,9 @@ def check_case(path):
                 break
     if seen_cuts != cuts:
         failures.append(f"cuts {seen_cuts}, expected {cuts}")
-    print(f"{name}: {len(seen_windows)} windows, {len(seen_symbols)} symbols, cuts {seen_cuts}, "
+    failures += rule_failures(case, stream, seen_windows, cycles)
+    dummies = sum(1 for window in windows if window.dummy)
+    print(f"{name}: {len(seen_windows)} windows ({dummies} dummies), {len(seen_symbols)} symbols, cuts {seen_cuts}, "
           f"write queue peak {peak}, window start up to {late} cycles after the model")
     for failure in failures[:8]:
         print(f"  {failure}")
@@ -138,10 +208,26 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     build()
     cases = sorted((ROOT / "tests" / "cases").glob("frame_buffer_*.json"))
-    results = [check_case(path) for path in cases]
-    passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    return 0 if passed == len(results) else 1
+    # A case with a "miss" entry is a listed failure: it is run and reported, and counts as failed only
+    # when it passes, so that its listing is revisited.
+    passed = 0
+    failed = 0
+    misses = 0
+    for path in cases:
+        miss = json.loads(path.read_text()).get("miss")
+        result = check_case(path)
+        if miss and not result:
+            print(f"  listed miss: {miss}")
+            misses += 1
+        elif miss:
+            print(f"  listed as a miss but passes: {miss}")
+            failed += 1
+        elif result:
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed, {misses} listed misses")
+    return 0 if failed == 0 and passed + misses == len(cases) else 1
 
 
 if __name__ == "__main__":

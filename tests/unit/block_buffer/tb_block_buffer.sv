@@ -25,6 +25,8 @@ module tb_block_buffer;
   logic [12:0] cut_blocks;
   logic        fifo_ready = 1'b1;
   logic        overflow_event = 1'b0;
+  logic        path_valid = 1'b0;
+  logic [4:0]  path_shift = 5'd0;
   logic        break_valid;
   logic [1:0]  break_frame;
   logic        gap_event;
@@ -32,7 +34,7 @@ module tb_block_buffer;
 
   fde_block_buffer u_dut (.*);
 
-  logic [27:0] stimulus [MAX_CYCLES];
+  logic [33:0] stimulus [MAX_CYCLES];
   int          cycle_count;
   int          cycle;
   int          log_file;
@@ -63,8 +65,8 @@ module tb_block_buffer;
     for (cycle = 0; cycle < cycle_count; cycle++) begin
       @(negedge clk);
       if (chain_enable) begin
-        $fwrite(log_file, "chain %0d %0d %03x %03x %0d %0d %0d\n", cycle, chain_first, chain_even, chain_odd,
-                window_tag.frame, window_tag.block, window_tag.keep);
+        $fwrite(log_file, "chain %0d %0d %03x %03x %0d %0d %0d %0d\n", cycle, chain_first, chain_even, chain_odd,
+                window_tag.frame, window_tag.block, window_tag.keep, window_tag.shift);
       end
       if (symbol_valid) begin
         $fwrite(log_file, "symbol %0d %0d %0d %0d\n", cycle, symbol_frame, symbol_reference, symbol_last);
@@ -78,6 +80,8 @@ module tb_block_buffer;
       if (int'(u_dut.queue_count) > queue_peak) begin
         queue_peak = int'(u_dut.queue_count);
       end
+      path_shift = stimulus[cycle][33:29];
+      path_valid = stimulus[cycle][28];
       rst = stimulus[cycle][27];
       cfg_enable = stimulus[cycle][26];
       cmd_start = stimulus[cycle][25];

@@ -28,6 +28,18 @@ module coef_tb;
   logic        read_bank = 1'b0;
   logic [7:0]  read_addr = '0;
   logic [63:0] read_data;
+  logic        path_valid;
+  logic [4:0]  path_shift;
+  int          path_count;
+  int          path_seen;
+
+  // strongest path reports
+  always @(posedge clk) begin
+    if (path_valid) begin
+      path_count++;
+      path_seen = int'(path_shift);
+    end
+  end
 
   fde_coef #(
     .TAP_READ_LATENCY(fde_pkg::TAP_READ_LATENCY)
@@ -45,6 +57,8 @@ module coef_tb;
     .cfg_mmse       (cfg_mmse),
     .cfg_noise_var  (cfg_noise_var),
     .abort_event    (abort_event),
+    .path_valid     (path_valid),
+    .path_shift     (path_shift),
     .chain_enable   (chain_enable),
     .weights_ready  (weights_ready),
     .weights_bank   (weights_bank),
@@ -104,6 +118,7 @@ module coef_tb;
     int mmse;
     int noise;
     int abort_at;
+    int shift;
     int cycles;
     int target;
     bit aborted;
@@ -115,7 +130,7 @@ module coef_tb;
     repeat (4) tick();
 
     for (int run = 0; run < runs; run++) begin
-      void'($fscanf(file, "%d %d %d %d", set, mmse, noise, abort_at));
+      void'($fscanf(file, "%d %d %d %d %d", set, mmse, noise, abort_at, shift));
       for (int j = 0; j < 32; j++) begin
         void'($fscanf(file, "%h", taps[set][j]));
       end
@@ -130,6 +145,7 @@ module coef_tb;
       cfg_mmse = 1'(mmse);
       cfg_noise_var = 16'(noise);
       estimate_set = 1'(set);
+      path_count = 0;
       estimate_done = 1'b1;
       tick();
       estimate_done = 1'b0;
@@ -177,7 +193,13 @@ module coef_tb;
         $display("run %0d aborted at cycle %0d", run, abort_at);
         continue;
       end
-      $display("run %0d: weights ready %0d cycles after estimate_done", run, cycles);
+      $display("run %0d: weights ready %0d cycles after estimate_done, shift %0d", run, cycles, path_seen);
+
+      checks++;
+      if (path_count != 1 || path_seen != shift) begin
+        failures++;
+        $display("FAIL run %0d: %0d path reports, shift %0d, expected one of %0d", run, path_count, path_seen, shift);
+      end
 
       checks++;
       if (int'(weights_bank) != target) begin

@@ -24,7 +24,7 @@ def make_taps(run, rng):
     amplitude = run["amplitude"]
     if kind == "single":
         channel = np.zeros(64, dtype=complex)
-        channel[0] = amplitude * np.exp(1j * rng.uniform(0, 2 * np.pi))
+        channel[run.get("delay", 0)] = amplitude * np.exp(1j * rng.uniform(0, 2 * np.pi))
     else:
         profile = np.exp(-np.arange(64) / 4.0)
         profile[12:] = 0
@@ -57,6 +57,7 @@ def main():
     rng = np.random.default_rng(case["seed"])
     lines = [str(len(case["runs"]))]
     errors = []
+    errors_text = []
     for run in case["runs"]:
         taps = make_taps(run, rng)
         weight_list = coef.weights(taps, run["mmse"], run["noise_var"], width, gain_shift)
@@ -65,10 +66,17 @@ def main():
             exact = coef.exact_weights(taps, run["mmse"], run["noise_var"], width, gain_shift)
             stored = np.array([coef.weight_value(w) for w in weight_list])
             errors.append(np.abs(stored - exact) / np.abs(exact))
-        lines.append(f'{run["set"]} {int(run["mmse"])} {run["noise_var"]} {run.get("abort_at", -1)}')
+        shift = coef.window_shift(taps)
+        if "shift" in run and run["shift"] != shift:
+            errors_text.append(f"run {len(lines)}: the model gives shift {shift}, the case {run['shift']}")
+        lines.append(f'{run["set"]} {int(run["mmse"])} {run["noise_var"]} {run.get("abort_at", -1)} {shift}')
         lines += [f"{w:016x}" for w in tap_words(taps)]
         lines += [f"{w:016x}" for w in words]
     (BUILD / "stimulus.txt").write_text("\n".join(lines) + "\n")
+    for text in errors_text:
+        print(f"FAIL {text}")
+    if errors_text:
+        return 1
 
     sources = [ROOT / "rtl" / "fde_pkg.sv"]
     sources += sorted((ROOT / "rtl").glob("fde_coef*.sv"))

@@ -45,6 +45,9 @@ module tb_reorder;
   logic        frame_done;
   logic        frame_ended;
   int          latency;
+  logic        extra_break = 1'b0;
+  logic        path_valid = 1'b0;
+  logic [4:0]  path_shift = 5'd0;
 
   fde_block_buffer u_block_buffer (
     .clk             (clk),
@@ -58,6 +61,8 @@ module tb_reorder;
     .pair_cef        (pair_cef),
     .fifo_ready      (fifo_ready),
     .overflow_event  (overflow_event),
+    .path_valid      (path_valid),
+    .path_shift      (path_shift),
     .chain_enable    (chain_enable),
     .chain_first     (chain_first),
     .chain_even      (chain_even),
@@ -108,7 +113,7 @@ module tb_reorder;
     .cut_valid       (cut_valid),
     .cut_frame       (cut_frame),
     .cut_blocks      (cut_blocks),
-    .break_valid     (break_valid),
+    .break_valid     (break_valid | extra_break),
     .break_frame     (break_frame),
     .word_valid      (word_valid),
     .word            (word),
@@ -122,7 +127,7 @@ module tb_reorder;
     .frame_ended     (frame_ended)
   );
 
-  logic [29:0] stimulus [MAX_CYCLES];
+  logic [36:0] stimulus [MAX_CYCLES];
   int          cycle_count;
   int          cycle;
   int          log_file;
@@ -159,6 +164,9 @@ module tb_reorder;
       if (u_dut.join_valid) begin
         $fwrite(log_file, "join %0d %0d\n", cycle, u_dut.join_address);
       end
+      path_shift = stimulus[cycle][36:32];
+      path_valid = stimulus[cycle][31];
+      extra_break = stimulus[cycle][30];
       fifo_ready = ~stimulus[cycle][29];
       rst = stimulus[cycle][28];
       cfg_enable = stimulus[cycle][27];
