@@ -35,7 +35,7 @@ export OUTLINE_MAX_AREA
 endif
 include tools/reset_sim.mk
 
-.PHONY: platform synth floorplan global-place place timing early checks bench unit ci clean
+.PHONY: platform synth floorplan global-place place timing early checks bench unit vectors ci clean
 
 # implementation through placement
 platform: $(PLATFORM_STAMP)
@@ -58,6 +58,11 @@ bench: $(PLATFORM_STAMP)
 unit:
 	python3 tests/unit/run_all.py
 
+# the bench's vectors as the model writes them, and the detector values that the axi run covers
+vectors:
+	python3 tests/vectors/check_vectors.py
+	python3 tests/vectors/check_categories.py
+
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
@@ -67,7 +72,7 @@ checks: $(FLOW_RESULTS)/3_place.def placement-check
 	python3 flow/bump_sources.py $< --check $(SIGNOFF_CONFIG) --offset $(BUMP_OFFSET)
 
 # continuous integration: a clean build, every step runs, and the summary counts them
-CI_STEPS = bench unit reset-sim place equivalence early checks compact-checks
+CI_STEPS = bench unit vectors reset-sim place equivalence early checks compact-checks
 
 ci: clean
 	@passed=0; failed=0; \

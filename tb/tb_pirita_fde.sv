@@ -24,6 +24,7 @@ module tb_pirita_fde;
   localparam int CONFIG_AXI_RESET_CYCLES = 11;
   localparam int CONFIG_AFE_RESET_CYCLES = 12;
   localparam int CONFIG_BURST_PERIOD_PS = 13;
+  localparam int CONFIG_SOFT_FLOOR = 14;
 
   // options
   localparam int OPTION_LATENCY_FIGURES = 0;
@@ -36,6 +37,12 @@ module tb_pirita_fde;
   localparam logic [3:0] KIND_ABORT = 4'd1;
   localparam logic [3:0] KIND_CUT = 4'd2;
   localparam logic [3:0] KIND_SKIP = 4'd3;
+  localparam logic [3:0] KIND_BOUND = 4'd4;
+  localparam logic [3:0] KIND_ANY = 4'd5;
+
+  // soft entry flags above start and end
+  localparam int FLAG_BOUND = 2;
+  localparam int FLAG_NEGATIVE = 3;
 
   // actions
   localparam int ACTION_RESET_CORE = 1;
@@ -50,6 +57,9 @@ module tb_pirita_fde;
   localparam int ACTION_POLL_START = 10;
   localparam int ACTION_POLL_STOP = 11;
   localparam int ACTION_CONFIG = 12;
+  localparam int ACTION_FRAME_BITS = 13;
+  localparam int ACTION_ENABLE = 14;
+  localparam int ACTION_DISABLE_PULSE = 15;
 
   // registers
   localparam logic [7:0] ADDRESS_CTRL = 8'h00;
@@ -183,6 +193,8 @@ module tb_pirita_fde;
   logic [31:0] options;
 
   int errors;
+  logic [31:0] ctrl_value;
+  logic [31:0] frame_bits_value;
 
   task automatic fail(input string message);
     errors++;
@@ -275,6 +287,7 @@ module tb_pirita_fde;
   bit cut_marker_forbidden;
   bit drop_armed;
   longint drop_deadline;
+  bit marker_open;
   int frame_soft_bits;
   int soft_bit_count;
   int ignored_count;
@@ -296,6 +309,10 @@ module tb_pirita_fde;
     return expect_entries[index][35:32];
   endfunction
 
+  function automatic bit entry_is_soft(input int index);
+    return entry_kind(index) == KIND_SOFT || entry_kind(index) == KIND_BOUND || entry_kind(index) == KIND_ANY;
+  endfunction
+
   task automatic take_headers();
     while (expect_index < expect_count
            && (entry_kind(expect_index) == KIND_CUT || entry_kind(expect_index) == KIND_SKIP)) begin
@@ -315,8 +332,7 @@ module tb_pirita_fde;
 
   // skips the rest of the frame that a cut ended early
   task automatic close_cut_frame();
-    while (expect_index < expect_count
-           && !(entry_kind(expect_index) == KIND_SOFT && entry_flags(expect_index)[1])) begin
+    while (expect_index < expect_count && !(entry_is_soft(expect_index) && entry_flags(expect_index)[1])) begin
       expect_index++;
     end
     if (expect_index < expect_count) begin
@@ -327,10 +343,13 @@ module tb_pirita_fde;
   endtask
 
   task automatic check_soft_bit(input longint launch_cycle);
+    logic [3:0] kind;
     logic [3:0] flags;
     logic [7:0] expected_value;
     int word;
     int latency;
+    int floor;
+    int bit_index;
     string text;
 
     take_headers();
@@ -342,6 +361,12 @@ module tb_pirita_fde;
         return;
       end
       skipping = 1'b0;
+    end
+
+    // an abort marker ends its frame, so only a frame start may follow it
+    if (marker_open && !sb_frame_start) begin
+      fail($sformatf("soft bit %0d after an abort marker, before the next frame start", $signed(sb_soft)));
+      return;
     end
 
     // after a start command, a frame start belongs to the next frame
@@ -368,21 +393,31 @@ module tb_pirita_fde;
                      $signed(sb_soft), sb_frame_start, sb_frame_end));
       return;
     end
-    if (entry_kind(expect_index) != KIND_SOFT) begin
+    if (!entry_is_soft(expect_index)) begin
       fail($sformatf("entry %0d: expected an abort marker, got soft bit %0d",
                      expect_index, $signed(sb_soft)));
       expect_index++;
       return;
     end
 
+    // bound entries need only the data bit's sign and the floor, any entries only the markers
+    kind = entry_kind(expect_index);
     flags = entry_flags(expect_index);
     expected_value = expect_entries[expect_index][31:24];
     word = int'(expect_entries[expect_index][23:0]);
-    if (sb_soft != expected_value || sb_frame_start != flags[0] || sb_frame_end != flags[1]) begin
+    bit_index = flags[0] ? 0 : frame_soft_bits;
+    if ((kind == KIND_SOFT && sb_soft != expected_value)
+        || sb_frame_start != flags[0] || sb_frame_end != flags[1]) begin
       text = $sformatf("entry %0d (frame bit %0d): expected soft %0d start %0d end %0d, got soft %0d start %0d end %0d",
-                       expect_index, frame_soft_bits, $signed(expected_value), flags[0], flags[1],
+                       expect_index, bit_index, $signed(expected_value), flags[0], flags[1],
                        $signed(sb_soft), sb_frame_start, sb_frame_end);
       fail(text);
+    end
+    floor = int'(config_words[CONFIG_SOFT_FLOOR]);
+    if ((kind == KIND_BOUND || (kind == KIND_SOFT && flags[FLAG_BOUND]))
+        && (flags[FLAG_NEGATIVE] ? int'($signed(sb_soft)) > -floor : int'($signed(sb_soft)) < floor)) begin
+      fail($sformatf("entry %0d (frame bit %0d): soft %0d, the data bit needs at least %0d with sign %s",
+                     expect_index, bit_index, $signed(sb_soft), floor, flags[FLAG_NEGATIVE] ? "-" : "+"));
     end
 
     // latency from the first core edge after the sampling afe edge
@@ -395,10 +430,12 @@ module tb_pirita_fde;
       if (latency > LATENCY_LIMIT) begin
         errors++;
       end
-      if (latency < latency_min) begin
+
+      // words dropped before an any entry move its symbol, so it is held to the limit alone
+      if (kind != KIND_ANY && latency < latency_min) begin
         latency_min = latency;
       end
-      if (latency > latency_max) begin
+      if (kind != KIND_ANY && latency > latency_max) begin
         latency_max = latency;
       end
     end
@@ -449,11 +486,13 @@ module tb_pirita_fde;
       close_cut_frame();
       return;
     end
-    fail($sformatf("unexpected abort marker at entry %0d after %0d soft bits of the frame",
-                   expect_index, frame_soft_bits));
+    fail($sformatf("unexpected abort marker at entry %0d after %0d soft bits of the frame", expect_index,
+                   expect_index < expect_count && entry_is_soft(expect_index) && entry_flags(expect_index)[0]
+                   ? 0 : frame_soft_bits));
 
-    // carry on with the next frame
-    if (cut_open || (expect_index < expect_count && !entry_flags(expect_index)[0])) begin
+    // carry on with the next frame, taking a marker after the first symbols of a frame as its abort
+    if (cut_open || (expect_index < expect_count && !entry_flags(expect_index)[0])
+        || (expect_index < expect_count && int'(expect_entries[expect_index][23:0]) < mapped_count)) begin
       close_cut_frame();
     end
   endtask
@@ -478,6 +517,11 @@ module tb_pirita_fde;
     if (monitor_on && sb_frame_end) begin
       frame_end_count++;
       frame_end_phase_pending[int'((core_cycle - 1) % 2)] = 1'b1;
+    end
+    if (monitor_on && sb_valid && sb_frame_start) begin
+      marker_open = 1'b0;
+    end else if (monitor_on && !sb_valid && sb_frame_end) begin
+      marker_open = 1'b1;
     end
 
     if (!rst_core_n) begin
@@ -540,11 +584,12 @@ module tb_pirita_fde;
 
   task automatic configure(input bit immediate);
     register_write(ADDRESS_NOISE_VAR, config_words[CONFIG_NOISE_VAR], 4'hF, 0, 0, immediate);
-    register_write(ADDRESS_FRAME_BITS, config_words[CONFIG_FRAME_BITS]);
-    register_write(ADDRESS_CTRL, config_words[CONFIG_CTRL]);
+    ctrl_value = config_words[CONFIG_CTRL];
+    register_write(ADDRESS_FRAME_BITS, frame_bits_value);
+    register_write(ADDRESS_CTRL, ctrl_value);
     register_expect(ADDRESS_NOISE_VAR, config_words[CONFIG_NOISE_VAR], 32'h0000_FFFF, "after configuration");
-    register_expect(ADDRESS_FRAME_BITS, config_words[CONFIG_FRAME_BITS], 32'h0000_FFFF, "after configuration");
-    register_expect(ADDRESS_CTRL, config_words[CONFIG_CTRL], 32'h0000_0003, "after configuration");
+    register_expect(ADDRESS_FRAME_BITS, frame_bits_value, 32'h0000_FFFF, "after configuration");
+    register_expect(ADDRESS_CTRL, ctrl_value, 32'h0000_0003, "after configuration");
   endtask
 
   // background reads during the axi reset run
@@ -607,10 +652,10 @@ module tb_pirita_fde;
     repeat (config_words[CONFIG_AXI_RESET_CYCLES]) @(posedge clk_axi);
     @(negedge clk_axi);
     rst_axi_n = 1'b1;
-    register_write(ADDRESS_FRAME_BITS, config_words[CONFIG_FRAME_BITS], 4'hF, 0, 0, 1'b1);
+    register_write(ADDRESS_FRAME_BITS, frame_bits_value, 4'hF, 0, 0, 1'b1);
     register_expect(ADDRESS_CTRL, 32'h0, 32'h0000_0003, "after axi reset");
     register_expect(ADDRESS_NOISE_VAR, 32'h0, 32'h0000_FFFF, "after axi reset");
-    register_expect(ADDRESS_FRAME_BITS, config_words[CONFIG_FRAME_BITS], 32'h0000_FFFF,
+    register_expect(ADDRESS_FRAME_BITS, frame_bits_value, 32'h0000_FFFF,
                     "written in the first cycle after axi reset");
     register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "after axi reset");
     configure(1'b0);
@@ -638,8 +683,8 @@ module tb_pirita_fde;
     end
     register_expect(ADDRESS_FRAME_COUNT, 32'h0, 32'h0000_FFFF, "after core reset");
     register_expect(ADDRESS_STATUS, 32'h0, 32'h0000_007F, "after core reset and a clear");
-    register_expect(ADDRESS_CTRL, config_words[CONFIG_CTRL], 32'h0000_0003, "kept through core reset");
-    register_expect(ADDRESS_FRAME_BITS, config_words[CONFIG_FRAME_BITS], 32'h0000_FFFF, "kept through core reset");
+    register_expect(ADDRESS_CTRL, ctrl_value, 32'h0000_0003, "kept through core reset");
+    register_expect(ADDRESS_FRAME_BITS, frame_bits_value, 32'h0000_FFFF, "kept through core reset");
   endtask
 
   task automatic reset_all(input int phase_ps);
@@ -696,8 +741,14 @@ module tb_pirita_fde;
         reset_axi_alone();
       end
       ACTION_RESET_AFE: begin
-        #(real'(argument) * 1ps);
-        hold_afe_reset(config_words[CONFIG_AFE_RESET_CYCLES]);
+        #(real'(argument[15:0]) * 1ps);
+        if (argument[31:16] != 0) begin
+          rst_afe_n = 1'b0;
+          #(real'(argument[31:16]) * 1ps);
+          rst_afe_n = 1'b1;
+        end else begin
+          hold_afe_reset(config_words[CONFIG_AFE_RESET_CYCLES]);
+        end
       end
       ACTION_RESET_ALL: begin
         reset_all(int'(argument));
@@ -722,7 +773,12 @@ module tb_pirita_fde;
       ACTION_BLOCK_COUNT: begin
         register_read(ADDRESS_BLOCK_COUNT, data);
         expected_blocks = valid_since_core_reset * 4 / 448;
-        if (int'(data) > expected_blocks + int'(argument) || int'(data) + int'(argument) < expected_blocks) begin
+        if (argument[31]) begin
+          if (data != {1'b0, argument[30:0]}) begin
+            fail($sformatf("block count %0d, expected exactly %0d", data, argument[30:0]));
+          end
+        end else if (int'(data) > expected_blocks + int'(argument)
+                     || int'(data) + int'(argument) < expected_blocks) begin
           fail($sformatf("block count %0d, expected %0d within %0d from %0d words",
                          data, expected_blocks, argument, valid_since_core_reset));
         end
@@ -738,7 +794,21 @@ module tb_pirita_fde;
       end
       ACTION_CONFIG: begin
         register_write(ADDRESS_NOISE_VAR, {16'h0, argument[15:0]});
-        register_write(ADDRESS_CTRL, {30'h0, argument[16], 1'b1});
+        ctrl_value = {30'h0, argument[16], 1'b1};
+        register_write(ADDRESS_CTRL, ctrl_value);
+      end
+      ACTION_FRAME_BITS: begin
+        frame_bits_value = {16'h0, argument[15:0]};
+        register_write(ADDRESS_FRAME_BITS, frame_bits_value);
+      end
+      ACTION_ENABLE: begin
+        ctrl_value[0] = argument[0];
+        register_write(ADDRESS_CTRL, ctrl_value);
+      end
+      ACTION_DISABLE_PULSE: begin
+        register_write(ADDRESS_CTRL, ctrl_value & ~32'h1);
+        repeat (argument) @(posedge clk_axi);
+        register_write(ADDRESS_CTRL, ctrl_value);
       end
       default: begin
         fail($sformatf("unknown action %0d", action));
@@ -847,6 +917,7 @@ module tb_pirita_fde;
     cut_marker_forbidden = 1'b0;
     drop_armed = 1'b0;
     drop_deadline = 0;
+    marker_open = 1'b0;
     frame_soft_bits = 0;
     soft_bit_count = 0;
     ignored_count = 0;
@@ -892,6 +963,8 @@ module tb_pirita_fde;
     afe_phase = real'(config_words[CONFIG_AFE_PHASE_PS]) / 1000.0;
     burst_period = real'(config_words[CONFIG_BURST_PERIOD_PS]) / 1000.0;
     afe_period = real'(config_words[CONFIG_AFE_PERIOD_PS]) / 1000.0;
+    frame_bits_value = config_words[CONFIG_FRAME_BITS];
+    ctrl_value = config_words[CONFIG_CTRL];
     watchdog_time = real'(config_words[CONFIG_WATCHDOG_US]) * 1000.0;
     $display("test=%s core %0.3f ns afe %0.3f ns words %0d expected %0d events %0d",
              test_name, core_period, afe_period, afe_word_count, expect_count, event_count);

@@ -5,7 +5,7 @@ from pathlib import Path
 
 import numpy as np
 
-ROOT = Path(__file__).resolve().parent.parent
+ROOT = Path(__file__).resolve().parents[2]
 
 CATEGORIES = {
     "<=-129": lambda value: value <= -129,
@@ -49,15 +49,15 @@ def detector_values(stimulus, despread, case):
     if noise_var == "match":
         noise_var = round(16 * case["amplitude"] ** 2 / 10 ** (case["snr_db"] / 10))
 
+    case.setdefault("afe_period_ps", 2272)
     generator = np.random.default_rng(case["seed"])
-    pieces, length, _, case_frames = stimulus.build_transmit(case, generator)
-    chips = stimulus.receive(pieces, length, case, generator)
+    chips, _, case_frames, _, _ = stimulus.received_chips(case, generator, stimulus.latency_lines(case["afe_period_ps"]))
 
     # soft_bits saturates through the soft_bit name that stimulus imported, so the detector takes its place
     stimulus.soft_bit = despread.detect
     values = []
     for frame in case_frames:
-        count = stimulus.frame_soft_count(frame, case["frame_bits"])
+        count = stimulus.frame_soft_count(frame)
         values.append(stimulus.soft_bits(chips, frame, count, case["mode"] == "mmse", noise_var)[0] if count else [])
     return values, case_frames
 
@@ -65,12 +65,16 @@ def detector_values(stimulus, despread, case):
 def status_bits(stimulus, case, case_frames, rows):
     """expected status bit 4 at the first clearing status read after each frame, from events.hex"""
     specs = case.get("events", [])
+
+    # the writes of a frame's own FRAME_BITS are events of the vectors alone
+    if not any(spec["action"] == "frame_bits" for spec in specs):
+        rows = [row for row in rows if (row >> 32) & 0xFF != stimulus.ACTIONS["frame_bits"]]
     if len(rows) != len(specs):
         raise ValueError(f"events.hex has {len(rows)} events, the case {len(specs)}")
 
     # events.hex is sorted by afe line, and the line rises with the word, so a stable sort by word matches it
     order = sorted(range(len(specs)),
-                   key=lambda index: stimulus.position_word(case_frames, specs[index], case["frame_bits"]))
+                   key=lambda index: stimulus.position_word(case_frames, specs[index]))
     bits = {}
     for row, index in zip(rows, order):
         spec = specs[index]
@@ -83,8 +87,7 @@ def status_bits(stimulus, case, case_frames, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("source", nargs="?", default="build/eco/source",
-                        help="patched copy, from the project's root or absolute")
+    parser.add_argument("source", nargs="?", default=".", help="copy of the sources, from the project's root or absolute")
     arguments = parser.parse_args()
     source = ROOT / arguments.source
 

@@ -6,7 +6,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+ROOT = Path(__file__).resolve().parents[2]
 
 
 def vector_files(folder):
@@ -26,7 +26,7 @@ def regenerate(source, scratch):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("source", nargs="?", default="build/eco/source", help="patched copy, from the project's root")
+    parser.add_argument("source", nargs="?", default=".", help="copy of the sources, from the project's root")
     parser.add_argument("--scratch", type=Path, help="empty folder for the regenerated copy")
     arguments = parser.parse_args()
 
