@@ -39,7 +39,7 @@ package fde_pkg;
   parameter int COEF_DATA_WIDTH = 15;
 
   // core cycles from the crossing fifo output of a symbol's last pair to its first word at the despreader,
-  // the slowest steady-state ready time of a symbol (chain latency + 375) plus 160 cycles of margin
-  parameter int RELEASE_DELAY = FFT_LATENCY + EQ_LATENCY + IFFT_LATENCY + 535;
+  // the slowest steady-state ready time of a symbol (chain latency + 379) plus 160 cycles of margin
+  parameter int RELEASE_DELAY = FFT_LATENCY + EQ_LATENCY + IFFT_LATENCY + 539;
 
 endpackage
