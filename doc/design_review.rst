@@ -6,8 +6,10 @@ had no part in it. Each finding below was worked as a concrete case and is kept 
 test or run that covers it. Findings R1 to R11 come from the first review and C1 to C4 from the
 second, P1 and P2 from the review of release 1.0, P3 and P4 from that of release 1.1, D1 to D9
 from the review of the compact derivative's requirements and floorplan before its first detailed
-route, and E1 to E8 from the review of release 2.1's planned fixes and targets before its first
-detailed route. Every covering test and check named below was run on release 1.2 (commit eb0d80c) and passes,
+route, E1 to E8 from the review of release 2.1's planned fixes and targets before its first
+detailed route, and F1 to F6 from the review of release 3.0's changes to frame timing (the window
+shift, the windows after a frame, frame numbers and the egress) before its layout. Every covering
+test and check named below was run on release 1.2 (commit eb0d80c) and passes,
 the ``ir`` check of R9 included (1.49% and 1.54%), and those of D1 to D9 on the compact derivative
 of commit 0623e8c (``runs/compact_2_0.rst``), and those of E1 to E8 on release 2.1, commit e4190da
 (``runs/compact_2_1.rst``). The records, those of earlier runs included, are in ``runs/``.
@@ -291,3 +293,58 @@ of commit 0623e8c (``runs/compact_2_0.rst``), and those of E1 to E8 on release 2
      - minor
      - The trial of the adopted settings read +4.6 ps, which the plan now gives.
      - Placed setup at SS (``make compact-placed-timing``).
+   * - F1
+     - A finished frame's kept window that ends at once at a CEF start counts as an old window
+       ending within 64 chips, so the new grid starts at block -3. Window 1 of a 15-bit frame, then
+       -3, -2 and -1, all run ahead of the next frame's block 0, which starts 258 cycles late at
+       2.272 ns and is aborted.
+     - moderate
+     - The block -3 start is judged by the old window's planned end. A kept window ends at once at
+       a CEF start only when the shift has held the grid back (the frame's last symbol lies in the
+       next block), and the new grid then starts at block -2.
+     - Block buffer and reorder unit cases ``cef_push`` and ``cef_lag``, every window start within 0
+       cycles of the model. Model sweep ``python3 model/frame.py 64``: next frame after a single CEF
+       start at margin 160 or more at 2.272 ns.
+   * - F2
+     - "No kept window is still to come" is open to two readings. With the next frame's windows
+       left out, a third dummy starts one cycle before the next frame's block 0 is ready and delays
+       it by 255 cycles. With them counted from the CEF start, no dummy starts and the old frame's
+       symbol 14 is ready at 1,107 cycles, after its release.
+     - moderate
+     - The rule is stated: a kept window is still to come while the frame is live and its grid has
+       reached block 0, while a finished frame's kept window still collects chips, and while a kept
+       progress window waits. Dummies also wait while a pushed window waits for its last write.
+     - Unit cases ``dummy_credit``, ``cef_after``, ``cut_twice`` and ``storm``. Model sweep at
+       2.078 and 2.272 ns with the 64 cycles of the design: every case ready before its release.
+   * - F3
+     - Ending a kept window at once at a CEF start drops the chips of a late path. With *d* = 40 and
+       a CEF start 4 chips after the frame's last chip, all 32 main-path chips of its last symbol
+       arrive after the window has run.
+     - moderate
+     - A finished frame's kept window waits for its last chip at a CEF start, which covers chip
+       *d* after the last one since 32 + 2 *p* is at least *d*. Only in the held-back case does the
+       window end at the CEF pair, up to *p* pairs early. That case is left as it is, since the next
+       packet's chips then overlap the old frame's last chips anyway.
+     - Unit cases ``cef_push`` and ``cef_lag``. The held-back case is listed in
+       ``runs/release_3_0.rst``.
+   * - F4
+     - Frames cut after their reference symbol but before block 0's window ends take numbers, so a
+       fifth such frame shares frame 0's number and finds frame 0's block 0 words with a matching
+       tag.
+     - minor
+     - No fault: such a frame is cut at 0 blocks, so every symbol of it lies beyond the cut and is
+       dropped without a send.
+     - Bench ``test=cef_double`` (storm frames) and unit case ``storm``.
+   * - F5
+     - The latency budget was not redone for the shift: the wait grows by up to 20 cycles and the
+       first kept chip comes up to 16 cycles earlier, so the steady-state margin falls to 156.
+     - minor
+     - ``RELEASE_DELAY`` grows by 4 cycles to 1,103, which keeps 160 cycles, and the latency table
+       gives the shift's terms.
+     - Model sweep (release delay needed 1,103, set 1,103). Bench latency figure 1,132 cycles.
+   * - F6
+     - No test covers a shift above 0, dummy windows or the block -3 start.
+     - minor
+     - Tests added at every level.
+     - Bench ``test=zf`` (taps 0 and 63, tap 63 alone, shift 16), coefficient unit runs with paths
+       at taps 32, 33, 40 and 63, block buffer unit cases ``shift_lead`` and ``shift_block``.

@@ -279,6 +279,12 @@ the ``clk_core`` port, so paths between the two are single-cycle paths of 909 ps
 deliver both clocks to the pins with their edges aligned, as its divider makes them. The only
 crossings with ``clk_afe`` are inside the crossing FIFO and are bounded there.
 
+Frames are delivered whole for a ``clk_afe`` period from 2.078 ns (481 MHz) up to 2.272 ns. At
+2.078 ns the next CEF start must come at least 544 chips after a frame's last symbol, which the
+control PHY's STF gives. The bench shows it with its capacity run at 2.078 ns and every other run at
+2.272 ns, and the timing model (``model/frame.py``) with its sweep of cut frames, CEF starts after a
+frame and AFE stops at both periods.
+
 The block carries its own clock trees. Its port budgets count from the mean clock arrival at its
 registers, so the chip's registers that exchange data with the block must be clocked at that mean
 arrival. The boundary constraints name, for each clock, the register whose clock pin lies nearest
@@ -321,7 +327,8 @@ Resets
 Each domain has an active-low reset port. A reset is asserted asynchronously and released through
 a two-stage synchronizer in its domain. No order is required between the three resets, and the
 bench covers each alone and all three together. The crossing FIFO opens on the third ``clk_afe`` edge after the later of ``rst_afe_n`` and
-``rst_core_n`` ends. Software must not reset the core while it writes a command.
+``rst_core_n`` ends. ``clk_afe`` must run while ``rst_core_n`` or ``rst_afe_n`` is asserted.
+Software must not reset the core while it writes a command.
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +387,10 @@ and a chain of odd length delivers its bits inverted.
 
 The chains hold 18,671 scan flops (chain trace of ``make views`` on eb0d80c). ``scan_en`` high
 selects the shift path of every scan flop and is the test enable of every clock gate. ``scan_mode``
-high holds every domain out of reset, so that the reset ports pass straight through the
-synchronizers. The tester drives each clock from its own channel at 10 ns (100 MHz) with both
-controls high, either one clock at a time or all three together, and holds the resets steady while
-it shifts. Capture is not a timing mode, so capture at speed is not covered by the views.
+high holds every domain out of reset, and the reset ports reach only the synchronizers. The tester
+drives each clock from its own channel at 10 ns (100 MHz) with both controls high, either one clock
+at a time or all three together, and holds the resets steady while it shifts. Capture is not a
+timing mode, so capture at speed is not covered by the views.
 
 Checked against the netlist, whose chains ``tests/scan/chain_map.py`` traces in ``make views``
 (``build/views/scan/chains.txt``), the shift simulation of every chain in ``make final-checks``,

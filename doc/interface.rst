@@ -19,7 +19,9 @@ Ports
    * - ``clk_afe``
      - in
      - 
-     - AFE sample clock, 440 MHz, asynchronous to the others
+     - AFE sample clock, 440 MHz, asynchronous to the others. Frames are whole for a period from
+       2.078 ns (481 MHz) up to 2.272 ns, with the condition at 2.078 ns that :doc:`integration`
+       gives under Clocks
    * - ``rst_afe_n``
      - in
      - async
@@ -40,7 +42,8 @@ Ports
    * - ``sb_soft[7:0]``
      - out
      - ``clk_core``
-     - soft bit, two's complement, positive for a data bit of 0
+     - soft bit, two's complement, positive when symbol *k*\ +1 keeps the phase of symbol *k* (a
+       coded bit of 1 in IEEE 802.11ad DBPSK)
    * - ``sb_valid``
      - out
      - ``clk_core``
@@ -114,11 +117,12 @@ symbols *k* and *k*\ +1 after the CEF (symbol 0 is the differential reference), 
 *B* soft bits (``FRAME_BITS``) uses *B*\ +1 symbols. ``sb_frame_start`` is high with the first
 soft bit after a CEF, and ``sb_frame_end`` with soft bit *B*-1.
 
-Soft bits are symmetric about zero. When the detector value of a soft bit (the scale is in
-:doc:`plan`) lies outside -127 to 127, the soft bit is sent as 127 (0x7f) or -127 (0x81) and
-``STATUS`` bit 4 is set. A value from -127 to 127 is sent unchanged and does not set the bit, so a
-value of exactly -128 is sent as -127 and sets it. ``sb_soft`` never carries -128 (0x80) while
-``sb_valid`` is high. A soft bit that is not sent sets nothing.
+The range of the soft bits is symmetric about zero. A soft bit whose detector value is *v* (the
+scale is in :doc:`plan`) is sent as floor(*v*) when that lies from -127 to 127, and does not set
+``STATUS`` bit 4 (a value of 50.3 is sent as 50, and -50.3 as -51). Otherwise the soft bit is sent
+as 127 (0x7f) or -127 (0x81) and the bit is set, so a value of exactly -128 is sent as -127 and
+sets it. ``sb_soft`` never carries -128 (0x80) while ``sb_valid`` is high. A soft bit that is not
+sent sets nothing.
 
 This is the rule of release 1.3. Release 1.2 and the releases before it clip to -128 to 127: they
 send a value of exactly -128 unchanged as 0x80 without setting the bit, and a value below -128 as
@@ -138,14 +142,16 @@ the AFE domain, or a re-arm), nothing is sent for it, ``STATUS.abort`` is set, a
 bit already sent and ends the frame. The LDPC decoder must take it as the end of an aborted
 frame. No soft bit follows until the next CEF.
 
-During ``rst_core_n`` the east port outputs are low.
+During ``rst_core_n``, ``sb_valid``, ``sb_frame_start`` and ``sb_frame_end`` are low, and
+``sb_soft`` is undefined.
 
 AXI4-Lite registers
 -------------------
 
-Addresses are byte addresses. Reads of unlisted addresses return 0, and writes to them and to
-read-only registers are ignored. Every response is OKAY. Byte strobes are honoured on the bytes
-that a register holds.
+Addresses are byte addresses. Address bits 1:0 are ignored, so an access selects the word that
+holds its address, and ``wstrb`` its bytes. Reads of unlisted addresses return 0, and writes to
+them and to read-only registers are ignored. Every response is OKAY. Byte strobes are honoured on
+the bytes that a register holds.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +174,8 @@ that a register holds.
    * - 0x08
      - FRAME_BITS
      - rw
-     - [15:0] soft bits per frame *B*. Reset value 0: software sets it before enabling
+     - [15:0] soft bits per frame *B*, sampled at each CEF start. Reset value 0: software sets it
+       before enabling
    * - 0x0C
      - COMMAND
      - wo
@@ -178,11 +185,14 @@ that a register holds.
      - STATUS
      - ro
      - sticky: [0] overflow, [1] afe_gap, [2] abort, [3] coefficient computation aborted by a
-       CEF start, [4] soft bit saturated, [5] frame done, [6] channel estimate done
+       CEF start, [4] soft bit saturated, [5] frame done (set only by a frame that ends with
+       ``sb_frame_end`` on a soft bit, not by an abort, which sets bit 2), [6] channel estimate
+       done
    * - 0x14
      - BLOCK_COUNT
      - ro
-     - [31:0] windows run through the chain since the core reset
+     - [31:0] windows that entered the chain since the core reset, dummy windows included and
+       skipped windows not (:doc:`plan`, Frame timing)
    * - 0x18
      - FRAME_COUNT
      - ro
@@ -219,12 +229,24 @@ Where requests meet:
      - no command is issued by the reset
    * - a command accepted in the ``clk_axi`` cycle in which ``rst_core_n`` is asserted
      - the command is lost. Software must not reset the core while commanding it
+   * - a command accepted in the ``clk_axi`` cycle in which ``rst_axi_n`` is asserted
+     - the command may be lost, and its response never comes
    * - any AXI access while ``rst_axi_n`` is asserted
      - not accepted: every ready and valid output is low from the moment of assertion
    * - a CEF start while the coefficient unit computes
-     - the computation is abandoned, ``STATUS`` bit 3 is set, and the new estimate is used
+     - the computation is abandoned, ``STATUS`` bit 3 is set, and the new estimate is used. A frame
+       that it cuts is equalized with the weights that were active before that frame's estimate, so
+       its bits are sent with undefined values
    * - a CEF start while the correlator runs
      - the correlator restarts on the new CEF. No estimate is given for the first
+   * - a start command, a disable or ``rst_afe_n`` while the correlator or the coefficient unit
+       computes
+     - neither is stopped by a start command or ``rst_afe_n``. The estimate completes with the pairs
+       that follow and sets ``STATUS`` bit 6, and the coefficient computation completes, unless a
+       later CEF start restarts the correlator or abandons the computation and sets bit 3. After a
+       start command their weights serve no frame. A disable pauses the estimate, because the
+       correlator takes pairs only while the receiver is enabled, and does not stop the coefficient
+       unit
    * - a start command inside a frame
      - the frame is aborted at the east port, if its first soft bit has left, and the grid waits for
        the next CEF

@@ -63,12 +63,15 @@ A reset of one domain alone does the following.
      - Resets the crossing FIFO as a unit (both pointers and their synchronized copies). Chips
        presented while the write side is closed are dropped. A frame in progress misses its data
        and is aborted at the east port (``sb_frame_end`` with ``sb_valid`` low) when its next soft
-       bit falls due.
+       bit falls due. The soft bits whose symbols lie in blocks whose whole window arrived before
+       the reset are still sent, and the abort marker follows them. A CEF start after the reset
+       does not cut that frame, which ends with the marker.
 
 No port accepts a transfer while the logic behind it is in reset. The minimum assertion of each
 reset covers the synchronizer stages of every domain that it reaches, the crossing FIFO's unit
 reset, and two edges of every gated clock, since every clock-gate enable includes its domain's
-synchronized reset.
+synchronized reset. The write side of the crossing FIFO resets only on ``clk_afe`` edges, so
+``clk_afe`` must run while ``rst_core_n`` or ``rst_afe_n`` is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +136,8 @@ Data path
      - 512 points, two lanes, decimation in time, bit-reversed in, natural order out
    * - reorder buffer
      - ``fde_reorder``
-     - keeps window indices 32 to 479 as 8-bit chips, two a word, in four ``fakeram7_256x32``, and
+     - keeps 448 window indices (32 to 479, earlier for a late strongest path) as 8-bit chips, two a
+       word, in four ``fakeram7_256x32``, and
        releases each symbol to the despreader at a fixed delay
    * - despreader
      - ``fde_despread``
@@ -208,7 +212,8 @@ coefficient unit then has the other tap set to itself.
 Coefficients
 ~~~~~~~~~~~~
 
-A first read of the 32 tap words bounds their size, and the taps are shifted so that the bound
+A first read of the 32 tap words bounds their size and finds the strongest path (next section),
+and the taps are shifted so that the bound
 fits 15 bits. The shift is folded into the weight exponent, so no butterfly needs scaling or
 saturation. H at 512 bins is then computed as eight passes of a two-lane 64-point transform over
 taps pre-rotated by W512\ :sup:`nr`, pass *r* giving bins 8\ *m* + *r*. Each pass is split 8 x 8,
@@ -225,21 +230,35 @@ first window with keep = 1 after it is complete, so a block never mixes weights.
 Frame timing
 ------------
 
-Let C be the first CEF chip and H = C + 1152 the first header chip. Window *w* covers chips
-H - 32 + 448 *w* to H + 479 + 448 *w*. Its indices 32 to 479 are kept, which are the 448 chips of
-block *w* (symbols 14 *w* to 14 *w* + 13). Discarding 32 chips at each end keeps the circular wrap
-of the IFFT away from the kept chips for channels whose strongest path lies anywhere within the
-64 estimated taps.
+Let C be the first CEF chip and H = C + 1152 the first header chip. Zero forcing advances the
+equalized chips by the delay *d* of the channel's strongest path, so an equalized chip at index *n*
+of a window comes from received chips up to index *n* + *d*, and those beyond index 511 come from the
+circular wrap of the IFFT. The windows therefore follow the estimate by a shift of *p* pairs, with
+*p* = 0 for *d* up to 32 and *p* = (*d* - 31) / 2, rounded down, above it (16 at most). Window *w*
+covers chips H - 32 + 448 *w* + 2 *p* to H + 479 + 448 *w* + 2 *p*, and its indices 32 - 2 *p* to
+479 - 2 *p* are kept, which are the 448 chips of block *w* (symbols 14 *w* to 14 *w* + 13). The kept
+chips then end at least 32 chips before the wrap for any strongest path within the 64 estimated
+taps, and start at least 32 chips after the window's first chip for a path up to tap 32.
+
+The strongest path is the tap with the largest max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|) / 2 over the
+one's-complement magnitudes, the lower tap on a tie. The coefficient unit finds it in its first
+read of the taps, about 590 pairs after the CEF start. A CEF start sets the shift of the new grid
+to 0, and the new shift applies from the window of block 0 on, whose end it delays by *p* pairs.
+The windows before block 0 keep their places. A frame whose estimate comes after the window of
+block 0 has ended keeps *p* = 0, which does not happen at the specified clocks.
 
 A window runs when its last chip is in the block buffer and the chain is free. The FFT,
 coefficient address, multiply and IFFT advance on one chain enable, which is high while the block
 buffer supplies a window. At the line rate the chain holds 24 cycles in every 280. A
-delay-feedback transform emits a window's second half while the next enters, so every block slot
-runs a window, dropped or not. Each window carries a tag (frame, block number, keep) to the
-reorder buffer.
+delay-feedback transform emits a window's second half while the next enters, so inside a frame
+every block slot runs a window, dropped or not. Each window carries a tag (frame, block number, keep, shift) to
+the reorder buffer. A frame takes its two-bit number when its reference symbol (symbol 0) has
+arrived, so a CEF start that is followed by another before that symbol takes no number, and two
+frames whose soft bits wait in the reorder buffer at one time never share one.
 
 After the last kept block of a frame the chain runs three more windows, whose only use is to carry
-that block out of the FFT, the multiply and the IFFT. Each of the six delay lines of the two
+that block out of the FFT, the multiply and the IFFT. A window with keep = 0 is skipped when none of
+the last three windows that entered the chain was kept. Each of the six delay lines of the two
 transforms (FFT lane stages 1 to 3, IFFT lane stages 6 to 8) is therefore clocked only while a kept
 window needs it. The keep flag travels with ``in_first`` into the FFT and, through the multiply,
 into the IFFT. A window's first word reaches stage *s* a fixed number of enabled edges after its
@@ -250,15 +269,31 @@ while an older kept window still needs the line. It also passes the first edge a
 ``in_first``, since its register is set there before it can compare. Outputs of dropped windows
 then carry old delay-line words, which nothing downstream reads.
 
-A CEF start re-phases the grid. The old-grid block in progress still runs as a window with
-keep = 0, unless its frame has already ended. The new grid starts with the window of block -2,
-or of block -3 when the old window in progress ends within 64 chips after the CEF start. Windows
-that cover the STF and CEF carry keep = 0.
+A CEF start re-phases the grid. The old-grid window in progress, the one whose chips are still
+arriving, still runs under the skip rule, with keep = 0 unless its frame's last symbol has
+arrived, and not when another old-grid window is still in progress. The new grid starts with the
+window of block -2, or of block -3 when the old window in progress would end within 64 chips after
+the CEF start. Windows that cover the STF and CEF carry keep = 0.
+
+A frame's last kept window and the windows after it do not wait for chips that need not come:
+
+* Once the frame's last symbol has arrived and no chip has left the crossing FIFO for 16 cycles,
+  the frame's kept windows still in progress run at once, kept, with whatever the block buffer
+  holds after the last chip.
+* A CEF start after the frame's last symbol ends the kept window in progress at once. When the
+  shift has held the grid back so that the frame's last symbol lies in the next block, that block
+  runs as the old-grid window in progress, and also at once when the chips stop.
+* When a kept window still needs windows after it and none is ready, the block buffer starts a
+  dummy window (keep = 0, no data) once no chip has come for 16 cycles, or once the chain has been
+  free for 64 cycles while no kept window is still to come. Each dummy window takes the place of
+  the next window with keep = 0, which is then skipped.
 
 The egress releases each symbol a fixed ``RELEASE_DELAY`` core cycles after the core cycle in
 which the symbol's last chip left the crossing FIFO, and reads its 16 words on 16 consecutive
-cycles into the despreader. At the release it checks that the words are written with the
-expected tag. If they are not, the frame is aborted.
+cycles into the despreader. An entry leaves in the first free cycle once its time is reached, so
+one that falls due right after another leaves a cycle late. At the release it checks that the
+words are written with the expected tag. If they are not, the frame is aborted, and the abort
+marker enters the despreader after the last word of the symbol read before it.
 
 Throughput and latency
 ----------------------
@@ -276,31 +311,40 @@ the port cycles at most, through a four-entry write queue.
      - core cycles
    * - port register, crossing FIFO and regrouping
      - 6
-   * - wait for the window's last chip after the block's first chip
-     - 300
+   * - wait for the window's last chip after the block's first chip (2 *p* chips more for a
+       shift of *p* pairs)
+     - 300 to 320
    * - FFT latency (277 enabled cycles) with its holds
      - 300
    * - equalizer multiply (10 enabled cycles)
      - 11
    * - IFFT latency (277 enabled cycles) with its holds
      - 300
-   * - first kept chip (index 32) out of the IFFT
-     - 16
+   * - first kept chip (index 32 - 2 *p*) out of the IFFT
+     - 16 - *p*
    * - release margin over the steady-state ready time
      - 160
    * - symbol read and despreading
      - 23
    * - latency, first symbol of a block
-     - about 1,120
+     - about 1,130
    * - requirement
      - at most 1,400
 
-``RELEASE_DELAY`` is the FFT, multiply and IFFT latencies plus 535 cycles (1,099 at W = 10). The
-535 cover the wait for the window, the chain's holds and the position of the first kept chip
-(375 cycles at the slowest symbol of the steady state, found by ``model/frame.py`` over every
-block phase at 2.272 and 2.078 ns) and the margin of 160 cycles. The margin covers the chain
-catching up after a CEF re-phase: the slowest cut frame is ready 1,077 cycles after its chip
-left the FIFO. The latency is then constant apart from the crossing's one-cycle resolution.
+``RELEASE_DELAY`` is the FFT, multiply and IFFT latencies plus 539 cycles (1,103). The 539 cover
+the wait for the window, the chain's holds and the position of the first kept chip (379 cycles at
+the slowest symbol of the steady state with a shift of 16 pairs, 375 without a shift, found by
+``model/frame.py`` over every block phase at 2.272 and 2.078 ns) and the margin of 160 cycles. The
+margin covers the chain catching up after a CEF re-phase and the windows after a frame. At
+2.272 ns the slowest symbols are ready 1,002 cycles after their chip left the FIFO in a cut frame,
+1,026 with two CEF starts after a frame, and 1,076 with one CEF start 14 pairs after a frame's last
+symbol and a shift of 16 pairs (``python3 model/frame.py 64``). The latency is then constant apart
+from the crossing's one-cycle resolution.
+
+At 2.078 ns the chain takes a window in exactly the time that a block arrives, so it cannot catch
+up on the windows that run between frames. The next CEF start must then come at least 544 chips
+after a frame's last symbol, which the control PHY's STF of 6,400 chips gives. At 2.35 ns a frame whose next CEF
+start comes right after its last symbol loses its last bits.
 
 Memories
 --------

@@ -112,7 +112,8 @@ from = ["rst_core_n", "rst_axi_n", "rst_afe_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, released through reset synchronizers in each domain"
 
-# In shift mode the reset synchronizers pass their ports straight through and every clock runs at 10 ns.
+# In shift mode every domain is held out of reset, so the reset ports reach only their synchronizers,
+# and every clock runs at 10 ns.
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_axi_n", "rst_afe_n"]
