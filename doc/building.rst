@@ -29,11 +29,12 @@ Repository
      - layout scripts and settings, the project's own checks, and the compact derivative's
        configuration and pin table in ``flow/compact/``
    * - ``signoff/``
-     - the sign-off configurations of the block, the ECO and the derivative
+     - the sign-off configurations of the block and the derivative, and of release 1.3's ECO
    * - ``views/``
      - the committed abstract and timing models of the releases
    * - ``eco/``
-     - the patches and the script of release 1.3's metal-only ECO
+     - the patches and scripts of release 1.3's metal-only ECO, which run at commit 6cd71c9 and are
+       not built
    * - ``runs/``
      - run records, indexed in ``runs/index.rst``
    * - ``tools/``
@@ -46,19 +47,17 @@ Test command
 CI runs ``make ci`` through ``.ci/run`` with an empty home folder. It runs the testbench with
 coverage and mutants through ``signoff``, the unit tests, the four-state reset simulation,
 synthesis and placement, equivalence of the placed netlist, the early sign-off and the placement
-checks, for release 1.3 the patched copy's unit tests, its vectors and stimulus checks and its
-testbench with coverage and mutants, and the placement checks of the compact derivative
-(``make compact-checks``).
+checks, the check that the committed bench vectors are those that the model writes and that the
+axi run covers every case of the soft-bit rule (``make vectors``), and the placement checks of the
+compact derivative (``make compact-checks``).
 
 Sign-off
 --------
 
-``make signoff`` rebuilds everything from a clean tree to GDS, ECO stage included, writes the
-hand-off views, runs the whole sign-off with ``--record`` and then the project's own final checks
-(``make final-checks``). It then runs the metal-only ECO of release 1.3 on that routed database,
-its views, its own sign-off (``signoff/pirita_fde_eco.toml``) and the final checks on its database,
-and shows the new tests failing on release 1.2 (``make eco-tests-1-2``, ``make eco-gate-axi``).
-Last it lays out, signs off and checks the compact derivative (``make compact-signoff``, which also
+``make signoff`` rebuilds everything from a clean tree to GDS, the flow's ECO stage included,
+writes the hand-off views, runs the whole sign-off with ``--record`` and then the project's own
+final checks (``make final-checks``). Then it lays out, signs off and checks the compact derivative
+from the same synthesis (``make compact-signoff``, which also
 runs alone). The derivative's final checks add ``spare-check`` and ``landing-check`` on its routed
 DEF. Each step's console is kept in ``build/signoff_console/``.
 
@@ -72,8 +71,8 @@ Targets
      - does
    * - ``make synth``, ``make place``, ``make timing``, ``make early``
      - synthesis, placement, the placed timing and the early sign-off
-   * - ``make checks``, ``make unit``, ``make bench``
-     - the placement checks, the unit tests and the testbench
+   * - ``make checks``, ``make unit``, ``make bench``, ``make vectors``
+     - the placement checks, the unit tests, the testbench, and the bench vectors against the model
    * - ``make gds``, ``make views``
      - the layout to GDS, and the hand-off views of the routed block in ``build/views/``
        (``doc/integration.rst``)
@@ -87,12 +86,6 @@ Targets
        specified figure (``runs/vectorless_load.rst``)
    * - ``make layout-picture``
      - draws ``doc/layout.png`` and ``doc/layout_routed.png``
-   * - ``make eco-source``, ``make eco-synth``, ``make metal-eco``
-     - the ECO's patched copy in ``build/eco/source/``, its synthesis, and its DEF, netlist and GDS
-       in the flow variant ``eco_1_3``
-   * - ``make eco-timing``, ``make eco-drc``, ``make eco-views``, ``make commit-eco-views``,
-       ``make eco-final-checks``, ``make eco-picture``
-     - the ECO's timing, DRC, views, committed views, final checks and routing picture
    * - ``make compact-TARGET``
      - any base target on the compact derivative (``compact-place``, ``compact-gds``,
        ``compact-views``, ``compact-final-checks``)
@@ -116,8 +109,9 @@ Targets
    * - ``make macro-clock``
      - each SRAM's clock latency against its registers
 
-Regenerate the bench vectors after a change of the model or of ``FFT_WIDTH`` with
-``python3 model/stimulus.py``.
+Regenerate the bench vectors after a change of the model, of a bench case or of ``FFT_WIDTH`` with
+``python3 model/stimulus.py``. ``python3 model/frame.py 64`` prints the timing model's release
+margins for every case of frame timing at three AFE periods.
 
 Rebuilds
 --------
