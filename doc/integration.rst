@@ -8,9 +8,9 @@ interface faces one edge: the AFE samples enter from the west, the soft bits lea
 AXI4-Lite slave is on the north edge and clocks, core reset and scan are on the south edge. Ports and
 registers are specified in :doc:`interface` and the budgets are derived in :doc:`plan`.
 
-Sign-off figures below are those of ``make signoff`` on eb0d80c, the commit of release 1.2.
-Figures read from the views come from the ``make views`` step of the same run, on the routed
-database of eb0d80c.
+Sign-off figures below are those of ``make signoff`` on 61a9737, the commit of release 3.0, which
+signs off the block and then the compact derivative. Figures read from the views come from the
+``make views`` and ``make compact-views`` steps of the same run.
 
 Views
 -----
@@ -21,7 +21,7 @@ Views
     make views VIEWS_SOURCE=/path/to/results/asap7/pirita_fde/base
 
 The target runs each step once, prints the run time of each and stops at the first check that
-fails. On the routed database of eb0d80c it took 52 s on 4 threads.
+fails. On the routed database of release 3.0 it took 48 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -67,43 +67,38 @@ them: ``views/pirita_fde.lef`` and ``views/liberty/pirita_fde_SS.lib``, ``_TT.li
 ``_FF.lib``. ``make commit-views`` copies them from ``build/views/`` after ``make views``, and the
 first line of each names the step and the scripts that generated it. The sign-off's ``rebuilt``
 check compares them with the views of every new build: the abstract must be equal and every
-Liberty figure within 1% or 0.5 ps. Release 1.2 is the base for changes in metal only. Its pins,
-outline and abstract stay fixed for such changes, so the chip keeps the abstract of release 1.2,
-and a change in metal only is taken with new timing models, which the ``rebuilt`` check of its own
-sign-off holds to those of release 1.2 or shows where they moved.
+Liberty figure within 1% or 0.5 ps. Release 3.0 is the base for changes in metal only. Such a
+change keeps the pins, outline and abstract, so the chip keeps the abstract of release 3.0 and takes
+the change with new timing models, which the ``rebuilt`` check of its own sign-off holds to those
+of release 3.0 or shows where they moved.
 
-Release 1.3
+Release 3.0
 -----------
 
-Release 1.3 is a metal-only revision of release 1.2 that makes the soft bits symmetric
-(:doc:`interface`, Soft bits). Its cells, their places, the fill, the clock tree, the pins and the
-outline are those of release 1.2, and only the wiring of 26 nets differs. Eight masks change: M2,
-M3, M4, V1, V2 and V3 carry the new wires, and M5 and V4 lose a few shapes of the old ones. Every
-other layer, M1, M6, M7, V0, V5, V6 and all layers below the metal, is that of release 1.2,
-shape for shape (``eco/gds_layers.py`` on the GDS of both, ``runs/eco_1_3.rst``).
+Release 3.0 is a new layout of the block and of the compact derivative from new RTL, so every mask
+changes. Its function at the ports is the one specified in :doc:`interface`. The Golay sequences,
+the equalization of late channel paths, the end of a frame, the frame numbers, the release of the
+soft bits and the enable are mended (``runs/release_3_0.rst``), and the RTL carries the soft-bit
+rule of release 1.3 (:doc:`interface`, Soft bits).
 
-The change uses eleven spare gates of cluster ``spare_43``, at the east port registers: three
-``NOR2x1``, three ``NAND2x1``, one ``AOI21x1``, two ``INVx2`` and two ``OAI21x1``. The two
-``OAI21x1`` now drive the D pins of ``u_despread.u_detect.sb_soft[0]`` and
-``u_despread.u_detect.saturation_event``.
-The other 22 spare cells of ``spare_43`` and all other clusters stay free
-(:ref:`Spare cells <spare-cells>`).
-
-The chip keeps the abstract ``views/pirita_fde.lef``, which the ECO's build reproduces exactly. The
-rerouted wires move the clock-to-output arcs of the east port by up to 1.1 ps (0.2%), and the
-model writer then picks other table axes at TT and FF, so release 1.3 has timing models of its own
-in ``views/eco_1_3/`` (``make commit-eco-views``). The DEF, GDS, netlist and SPEF of release 1.3 are
-written by ``make metal-eco`` and ``make eco-views`` into ``build/flow/results/asap7/pirita_fde/eco_1_3/``
-and ``build/eco/views/``.
+The outline, the pins and the bump offset are those of release 1.2 for the block and of release 2.1
+for the derivative. The pin tables are unchanged, and the abstracts ``views/pirita_fde.lef`` and
+``views/compact/pirita_fde.lef`` are byte for byte those of releases 1.2 and 2.1. The timing models
+are new, in ``views/liberty/`` for the block and in ``views/compact/`` for the derivative. The
+models in ``views/eco_1_3/`` belong to release 1.3 and are not taken. The block's DEF, GDS, netlist
+and SPEF are written by ``make gds`` and ``make views`` into
+``build/flow/results/asap7/pirita_fde/base/`` and ``build/views/``, and the derivative's as given
+below.
 
 Compact derivative
 ------------------
 
-Release 2.0 is the compact derivative: the function, ports, clocks, modes, port budgets and
-registers of release 1.3 on a smaller die for a second part. Release 2.1 keeps its outline, pins and
-bump offset and recovers its layout (``runs/compact_2_1.rst``). The chip integrates it as a block of
-its own, ``pirita_fde`` again, from the views in ``views/compact/`` (``make commit-compact-views``).
-Its DEF, GDS, netlist and SPEF are written by ``make compact-gds`` and ``make compact-views`` into
+The compact derivative carries the function, ports, clocks, modes, port budgets and registers of
+the block on a smaller die for a second part. In release 3.0 it is laid out from the same netlist as
+the block, with the outline, pins and bump offset of release 2.1 (``runs/compact_2_1.rst``). The
+chip integrates it as a block of its own, ``pirita_fde`` again, from the views in
+``views/compact/`` (``make commit-compact-views``). Its DEF, GDS, netlist and SPEF are written by
+``make compact-gds`` and ``make compact-views`` into
 ``build/flow/results/asap7/pirita_fde/compact/`` and ``build/compact/views/``. What differs for the
 chip:
 
@@ -112,7 +107,7 @@ chip:
    :widths: 24 38 38
 
    * - item
-     - release 1.3
+     - the block
      - compact derivative
    * - die, origin at the lower left corner
      - 290.52 x 145.26 um
@@ -136,19 +131,18 @@ chip:
      - ``flow/pins.csv``
      - ``flow/compact/pins.csv``
    * - abstract and timing models
-     - ``views/pirita_fde.lef``, ``views/eco_1_3/``
+     - ``views/pirita_fde.lef``, ``views/liberty/``
      - ``views/compact/``
 
 The bump lattice offset is a requirement on the chip floorplan: the chip must place its 40 um
 checkerboard of 10 um landings with the first bump (VDD) 13.92 um east and 6.96 um north of the
 block's lower left corner, so that all 28 landings lie on the die and on their own rail's M7
 straps. With the block's 20 um offset only three rows fit, and the sources of
-``signoff/pirita_fde_compact.toml`` no longer match. From release 2.1 every M7 strap runs from the
-core's south edge to its north edge, so each landing of the top and bottom rows lies wholly on its
-straps, which the final check ``landing-check`` holds. The VDD pins of the abstract grew from
-y = 3.868 to 129.972 um and the VSS pins from 1.708 to 132.132 um to the core's 1.08 to 132.84 um,
-and both stay 1.08 um inside the die edge. The sign-off reads a static drop of 1.43% on VDD and
-1.58% on VSS, and the final check ``ir-workload`` 1.74% and 1.64% (``runs/compact_2_1.rst``).
+``signoff/pirita_fde_compact.toml`` no longer match. Every M7 strap runs from the core's south
+edge to its north edge, 1.08 um inside the die edge, so each landing of the top and bottom rows lies
+wholly on its straps, which the final check ``landing-check`` holds. The sign-off reads a static
+drop of 1.50% on VDD and 1.56% on VSS, and the final check ``ir-workload`` 1.80% and 1.63%
+(``make signoff`` on 61a9737).
 
 Every signal pin keeps its edge, layer and order. ``flow/compact/scale_pins.py`` places each at the
 same share of its edge as in the block, on the nearest free pin track, so the chip's routes to the
@@ -161,20 +155,20 @@ derivative's pins, from its abstract (``make compact-pin-table``):
 
 The port budgets and the boundary constraints are those of the block, and the reference registers
 are written with the derivative's views. The derivative's clock arrivals at its port registers
-differ from the block's (mean at SS in release 2.1: 311 ps on ``clk_core``, 351 ps on ``clk_axi``,
-162 ps on ``clk_afe``), so the chip takes them from the derivative's views. Its 48 spare clusters
-follow the block's rule, 23 um apart instead of 25 um and down to 16.9 um for the last two, and are
-listed after the block's in the spare table below. From release 2.1 each cluster is fixed on free
-sites at and beside the place listed there, and every cell of it lies within 6 um of that place
-(``spare-check``, at most 16 um).
+differ from the block's (mean at SS: 317 ps on ``clk_core``, 335 ps on ``clk_axi`` and 134 ps on
+``clk_afe``, against 348, 362 and 136 ps in the block, sign-off of 61a9737), so the chip takes them
+from the derivative's views. Its 48 spare clusters follow the block's rule, 23 um apart instead of
+25 um, and are listed after the block's in the spare table below. Each cluster is fixed on free
+sites at and beside the place listed there, and every cell of it lies within 6.0 um of that place
+(``spare-check`` in ``make signoff`` on 61a9737, at most 16 um).
 
 Outline
 -------
 
 The die is 290.52 by 145.26 um (42,201 um\ :sup:`2`) with its origin at the lower left corner, and
 the core is 1.08 to 289.44 um by 1.08 to 144.18 um (``flow/config.mk``). The routed block holds
-112,845 cells, and cells, taps and macros fill 54.4% of the core (sign-off of eb0d80c), against
-51.2% after placement (layout check on the placed database of the same build). The abstract is a
+113,971 cells, and cells, taps and macros fill 55.0% of the core (sign-off of 61a9737), against
+51.7% after placement (layout check on the placed database of the same run). The abstract is a
 block of that size with its origin at (0, 0). It obstructs M1 to M7 over the whole die, so the
 chip routes no signal across the block on those layers, and it leaves V7 and all above free for the
 chip's supply.
@@ -194,10 +188,10 @@ table is generated from the abstract of the routed block, so it is checked again
 
 The AXI pins lie within 40 um of the middle of the north edge, inside the 45 um of the own check
 ``axi_middle``, and ``clk_core`` enters 0.96 um east of the middle of the south edge (abstract of
-``make views`` on eb0d80c).
+``make views`` on 61a9737).
 
-From release 1.2 every signal pin is placed from the committed table ``flow/pins.csv`` at its place
-in release 1.1 and stays there when the netlist or the placement changes, changes in metal only
+Every signal pin is placed from the committed table ``flow/pins.csv``, which holds the places of
+release 1.1, and stays there when the netlist or the placement changes, changes in metal only
 included. ``make views`` compares each pin of the built abstract with that table to the nanometre
 and fails on any pin that has moved, and ``make checks`` does the same on the placed DEF.
 
@@ -206,19 +200,19 @@ and fails on any pin that has moved, and ``make checks`` does the same on the pl
 Spare cells
 -----------
 
-Release 1.2 holds 48 clusters of spare cells for changes in metal only, 1,584 spare cells and 240
-tie cells in 217 um\ :sup:`2`. Each cluster has four ``INVx2``, three ``BUFx2``, three ``NAND2x1``,
-three ``NOR2x1``, two each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``,
-``XOR2x1`` and ``XNOR2x1``, one ``MAJx2``, three ``SDFHx1`` and one each of ``TIEHIx1`` and
-``TIELOx1``, named ``spare_NN_KIND_I`` (``spare_43_flop_2``). Their inputs are tied low through the
-cluster's tie cells ``spare_NN_tie_I`` and their outputs are open. The spare flops are on the clock
-tree, on the clock named below, and on no scan chain. The mix, the placement rule and the clocking
-are in the floorplan part of :doc:`plan`. The table is generated from the log of the global
-placement stage and the log of the ECO of release 1.3, whose spares it marks, with the compact
-derivative's clusters after the block's (``make spare-table``).
-For the block the places are those of the cluster's first cell before legalization, and the cells
-of a cluster lie within 15 um of its centre. For the compact derivative from release 2.1 the place
-is the lower left corner of the cluster's first cell, which is fixed there.
+Release 3.0 holds 48 clusters of spare cells for changes in metal only, 1,584 spare cells and 240
+tie cells in 217 um\ :sup:`2` (global placement log of 61a9737). Each cluster has four ``INVx2``,
+three ``BUFx2``, three ``NAND2x1``, three ``NOR2x1``, two each of ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1`` and ``XNOR2x1``, one ``MAJx2``, three ``SDFHx1``
+and one each of ``TIEHIx1`` and ``TIELOx1``, named ``spare_NN_KIND_I`` (``spare_43_flop_2``). Their
+inputs are tied low through the cluster's tie cells ``spare_NN_tie_I`` and their outputs are open.
+The spare flops are on the clock tree, on the clock named below, and on no scan chain. The mix, the
+placement rule and the clocking are in the floorplan part of :doc:`plan`. The table is generated
+from the logs of the global placement stage of both layouts, with the compact derivative's clusters
+after the block's (``make spare-table``). For the block the place is that of the cluster's first
+cell before legalization, and every cell of a cluster lies within 22.1 um of it
+(``flow/check_spares.py`` on the routed DEF of 61a9737). For the compact derivative the place is the
+lower left corner of the cluster's first cell, which is fixed there.
 
 .. include:: integration_spares.rst
 
@@ -232,7 +226,7 @@ beneath it. The die holds seven columns and four rows of whole landings, 14 bump
 
 The M7 straps are 0.288 um wide at a pitch of 3.2 um per rail, VDD and VSS alternating, and run
 across the core from south to north. They are the block's supply pins in the abstract: 90 straps of
-VDD and 90 of VSS (``make views`` on eb0d80c). The grid below them (M1 and M2 followpins, straps on
+VDD and 90 of VSS (``make views`` on 61a9737). The grid below them (M1 and M2 followpins, straps on
 M3 to M6) is covered by the obstructions.
 
 The sign-off sources are the points where a rail's straps cross its bumps' landings, 132 for VDD
@@ -240,10 +234,10 @@ and 134 for VSS. ``flow/bump_sources.py`` derives them from the block's DEF and 
 ``[power]`` in ``signoff/pirita_fde.toml``. The static drop limit of 2.5% per rail is measured from
 these landings inward, so the package, the bumps and the chip's layers above M7 are the chip's
 budget and not the block's. The sign-off loads every cell and every SRAM at its power on the
-workload and reads a static drop of 1.49% on VDD and 1.54% on VSS (sign-off of eb0d80c). Nine
+workload and reads a static drop of 1.51% on VDD and 1.55% on VSS (sign-off of 61a9737). Nine
 of the 21 SRAMs draw less on the workload than their specified figure, so the project's final
 check ``ir-workload`` loads the same grid with every SRAM at the larger of its workload power and
-its specified figure, and reads 1.61% on VDD and 1.57% on VSS (``make final-checks`` in the same
+its specified figure, and reads 1.62% on VDD and 1.57% on VSS (``make final-checks`` in the same
 run, ``runs/own_checks.rst``). In both, the worst drops lie at the transforms' register files along
 the south edge.
 
@@ -290,10 +284,10 @@ registers, so the chip's registers that exchange data with the block must be clo
 arrival. The boundary constraints name, for each clock, the register whose clock pin lies nearest
 the mean, and the Liberty models give the tree as clock-tree arcs. The reference registers were
 reached at these times after the edge at the pin, early to late, with parasitics and without
-derates (model sessions of ``make views`` on eb0d80c). In release 1.2 they are
-``u_ifft.u_lane1.g_stage[2].u_stage.data_out[5]``, ``u_axi_regs.s_axi_rdata[15]`` and
-``u_afe_fifo.storage[4][9]``, other registers than in release 1.1, so the chip takes the boundary
-constraints from the views of the release that it integrates:
+derates (model sessions of ``make views`` on 61a9737). In release 3.0 they are
+``u_golay.u_stage1.next_b_odd[0]``, ``u_axi_reset.stage2`` and ``u_afe_fifo.storage[2][7]``, other
+registers than in release 1.2, so the chip takes the boundary constraints from the views of the
+release that it integrates:
 
 .. list-table::
    :header-rows: 1
@@ -303,23 +297,23 @@ constraints from the views of the release that it integrates:
      - TT, ps
      - FF, ps
    * - ``clk_core``
-     - 324 to 344
-     - 236 to 249
-     - 185 to 196
+     - 327 to 345
+     - 239 to 251
+     - 188 to 197
    * - ``clk_axi``
-     - 378 to 389
-     - 263 to 269
-     - 196 to 201
+     - 349 to 360
+     - 243 to 250
+     - 182 to 187
    * - ``clk_afe``
-     - 110 to 116
-     - 80 to 84
-     - 62 to 66
+     - 113 to 120
+     - 80 to 85
+     - 62 to 65
 
-``clk_axi`` passes nine delay buffers ahead of its tree, which balance it to the ``clk_core``
-registers that exchange data with it. The port skew at SS is 7.1 ps on ``clk_core``, 2.4 ps on
-``clk_axi`` and 1.7 ps on ``clk_afe``, against limits of 45.5, 90.9 and 113.6 ps, and the largest
-slew at the 18,858 clock pins is 40.8 ps at TT, against 60 ps (sign-off of eb0d80c). Checked
-against the SDC, the Liberty models and the sign-off's ``clocks`` check.
+``clk_axi`` passes eight delay buffers ahead of its tree (clock tree log of 61a9737), which balance
+it to the ``clk_core`` registers that exchange data with it. The port skew at SS is 14.7 ps on
+``clk_core``, 2.9 ps on ``clk_axi`` and 1.1 ps on ``clk_afe``, against limits of 45.5, 90.9 and
+113.6 ps, and the largest slew at the 19,119 clock pins is 41.4 ps at TT, against 60 ps (sign-off of
+61a9737). Checked against the SDC, the Liberty models and the sign-off's ``clocks`` check.
 
 Resets
 ------
@@ -370,11 +364,11 @@ and a chain of odd length delivers its bits inverted.
      - output
    * - 0 to 12
      - ``clk_core``
-     - 1,296
-     - true
+     - 1,315
+     - inverted
    * - 13
      - ``clk_core``
-     - 1,295
+     - 1,309
      - inverted
    * - 14
      - ``clk_afe``
@@ -385,7 +379,7 @@ and a chain of odd length delivers its bits inverted.
      - 72
      - true
 
-The chains hold 18,671 scan flops (chain trace of ``make views`` on eb0d80c). ``scan_en`` high
+The chains hold 18,932 scan flops (chain trace of ``make views`` on 61a9737). ``scan_en`` high
 selects the shift path of every scan flop and is the test enable of every clock gate. ``scan_mode``
 high holds every domain out of reset, and the reset ports reach only the synchronizers. The tester
 drives each clock from its own channel at 10 ns (100 MHz) with both controls high, either one clock
@@ -441,10 +435,10 @@ paths when the chip's registers are clocked at the mean arrivals given above.
 
 The boundary constraints carry no derate. The block's own sign-off adds 5% early and late on cells
 and nets, and 10% on the SRAM macros, whose views are typical only. With these, setup slack at SS
-is +19.8 ps in ``func`` and +470 ps in ``shift``, and hold slack is +49.4 ps at SS, +32.1 ps at TT
-and +19.9 ps at FF in both modes (sign-off of eb0d80c). Without derates, the boundary constraints
-give +57.8 ps setup and +54.3 ps hold in ``func`` and +473.2 ps and +54.3 ps in ``shift`` at SS
-(``make views`` on eb0d80c). Checked against the SDC and the sign-off's ``slack`` check.
+is +19.3 ps in ``func`` and +465 ps in ``shift``, and hold slack is +51.7 ps at SS, +33.0 ps at TT
+and +19.6 ps at FF in both modes (sign-off of 61a9737). Without derates, the boundary constraints
+give +57.7 ps setup and +56.5 ps hold in ``func`` and +477.1 ps and +56.5 ps in ``shift`` at SS
+(``make views`` on 61a9737). Checked against the SDC and the sign-off's ``slack`` check.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -461,19 +455,19 @@ at every corner, and each model's header comment says so.
 ``s_axi_wdata[0]``, and the late and early clock-to-output delays of ``sb_soft[0]`` and
 ``s_axi_rdata[0]``, with the block's own paths reported in the same session. It interpolates the
 model's tables at the slews and the load of the reported path and fails on a difference above
-2 ps. At all three corners every arc agreed within 0.80 ps, and the setup of an AXI input is
-negative and its hold is large (-124.8 ps and +245.7 ps at SS), because ``clk_axi`` reaches its
-registers 376 to 392 ps after the pin (``make views`` on eb0d80c).
+2 ps. At all three corners every arc agreed within 0.52 ps, and the setup of an AXI input is
+negative and its hold is large (-66.7 ps and +229.5 ps at SS), because ``clk_axi`` reaches its
+registers 347 to 364 ps after the pin (``make views`` on 61a9737).
 
 Function, latency and throughput
 --------------------------------
 
 The register map, the AXI transfers and the behaviour at each interface are specified in
-:doc:`interface`. The latency from the west port to the east port is 1,128 core cycles with a spread
+:doc:`interface`. The latency from the west port to the east port is 1,132 core cycles with a spread
 of one cycle, against the limit of 1,400 (bench ``test=workload`` on the RTL
 and on the routed netlist, ``make final-checks``). The chain takes one 512-chip window every 256
 core cycles, 9% above the line rate of 1.76 Gchip/s (bench ``test=capacity`` at a ``clk_afe`` of
-2.078 ns). Both are figures of the sign-off of eb0d80c.
+2.078 ns). Both are figures of the sign-off of 61a9737.
 
 Technology
 ----------
@@ -502,12 +496,12 @@ Estimates and omissions
      - The SRAM macros have typical Liberty views only. Every figure on a macro path, in the
        sign-off and in the Liberty models, is an estimate.
    * - power
-     - The workload draws 66.8 mW, of which 39.3 mW in the 21 SRAMs, each at its own power on
-       the workload (sign-off of eb0d80c). The specification gives 2 mW per 256-word SRAM and 1 mW
+     - The workload draws 67.3 mW, of which 39.3 mW in the 21 SRAMs, each at its own power on
+       the workload (sign-off of 61a9737). The specification gives 2 mW per 256-word SRAM and 1 mW
        per smaller one, 29 mW in all. With their ports gated, the eight single-port SRAMs draw
        0.63 to 1.92 mW and the correlator's register file 0.94 mW, below their figures, while the
        twelve delay-line register files draw 2.44 to 2.56 mW. ``ir-workload`` therefore applies
-       46.91 mW to the SRAMs and 74.46 mW in all. The power and the IR drop rest on the
+       46.91 mW to the SRAMs and 74.94 mW in all. The power and the IR drop rest on the
        typical-only SRAM views and on the workload, so both are estimates.
    * - Liberty models
      - functional mode only, no power, no derate or uncertainty, reset ports as data inputs. Path

@@ -193,7 +193,7 @@ below hold for W from 9 to 12, and the model in ``model/`` is the bit-exact refe
      - z = sum Ga32\ :sub:`i` j\ :sup:`-i` c\ :sub:`i`, about 2048 for a unit symbol
    * - soft bit
      - Re(z\ :sub:`k+1` conj(z\ :sub:`k`)) shifted right by 16 and saturated to -127 to 127
-       (release 1.3; release 1.2 saturates to -128 to 127)
+       (from release 1.3; release 1.2 and earlier saturate to -128 to 127)
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -543,11 +543,11 @@ dont_touch once the tree is built, because the tree builder stops at a dont_touc
 and SE inputs are tied low and it is on no scan chain. A change that uses it can join it to the
 nearest chain in metal (SI from a neighbour's QN, SE from the local ``scan_en`` net).
 
-Release 1.3 uses eleven gates of ``spare_43``, next to the east port registers, for the symmetric
-soft bits (``runs/eco_1_3.rst``). Its script lifts the dont_touch of each spare and tie net that it
-rewires and sets it again. A spare that has no connection at all, such as a cluster's ``TIEHIx1``,
-counts as an added cell in the sign-off's ``frozen`` check once it is joined. Release 1.3 therefore
-uses an AOI21 with both AND inputs on one net as a NOR2, where a tie-high input would have served.
+A metal-only change lifts the dont_touch of each spare and tie net that it rewires and sets it
+again. A spare that has no connection at all, such as a cluster's ``TIEHIx1``, counts as an added
+cell in the sign-off's ``frozen`` check once it is joined, so release 1.3's change, which used
+eleven gates of ``spare_43`` (``runs/eco_1_3.rst``), took an AOI21 with both AND inputs on one net
+as a NOR2 where a tie-high input would have served. Release 3.0 uses no spare.
 
 Power grid and IR drop
 ----------------------
@@ -627,10 +627,10 @@ vias.
 Compact derivative
 ------------------
 
-The compact derivative puts the function of release 1.3 on a smaller die for a second, cost-reduced
+The compact derivative puts the function of release 3.0 on a smaller die for a second, cost-reduced
 part. Its ports, clocks, modes, port budgets and registers are those of the block, and so is its
-netlist source: the synthesis of the patched sources of release 1.3 at W = 9 with the block's
-synthesis and scan settings. Only the layout differs. It is built as the flow variant ``compact``
+netlist source: the synthesis of the mended RTL of release 3.0 at W = 9 with the block's synthesis
+and scan settings. Only the layout differs. It is built as the flow variant ``compact``
 from ``flow/compact/config.mk`` and signed off with ``signoff/pirita_fde_compact.toml``.
 
 .. list-table::
@@ -646,7 +646,7 @@ from ``flow/compact/config.mk`` and signed off with ``signoff/pirita_fde_compact
      - setup >= 0 at SS in ``func`` and ``shift``, hold >= 0 at SS, TT and FF, the block's port
        budgets and clock-path slew
    * - latency and throughput
-     - 1,128 core cycles, constant within one cycle, on the routed netlist, and one block every
+     - 1,132 core cycles, constant within one cycle, on the routed netlist, and one block every
        256 cycles
    * - static drop
      - at most 2.5% per rail, in the sign-off and in ``ir-workload``

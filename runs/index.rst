@@ -349,6 +349,27 @@ estimates.
      - 163 min; base, ECO and derivative at the digests of releases 1.2, 1.3 and 2.1; SIGNOFF PASS
        for all three (29, 30, 29 checks), final checks 7 of 7, 6 of 6 and 9 of 9, ``ir-workload``
        summaries equal to e4190da's
+   * - :doc:`release_3_0` (trial layouts of the mended RTL, working tree, sign-off ``slack`` and
+       ``electrical`` only, and one ``make signoff`` rehearsal)
+     - fab9e2b to 293a41d + working tree
+     - sign-off
+     - +18.1 (func SS)
+     - 0
+     - +19.5 (FF)
+     - not read
+     - 0
+     - rehearsal: SIGNOFF FAIL on ``rebuilt`` alone (timing models of release 1.2 committed), 67.19 mW,
+       final checks 7 of 7; stopped before the derivative
+   * - :doc:`release_3_0` (release 3.0, ``make signoff``, clean clone)
+     - 61a9737
+     - sign-off of both
+     - +19.3 (func SS), both
+     - 0
+     - +19.6 (FF) block, +11.9 (FF) derivative
+     - 35 and 33 tracks
+     - 0
+     - 16,293 and 15,356 um2 of cells, 51.7% and 60.2% placed, 67.31 and 66.19 mW, drop 1.51% / 1.55%
+       and 1.50% / 1.56%, latency 1,132; SIGNOFF PASS for both, final checks 7 of 7 and 9 of 9
 
 Targets by release
 ------------------
@@ -360,7 +381,8 @@ whose two sign-off runs judge release 1.2's layout and release 1.3's (:doc:`eco_
 2.1 from ``make signoff`` and the release bars on commit e4190da, which gave the same figures as
 the working build (:doc:`compact_2_1`). Figures on macro paths, the power and the drop rest on
 typical-only SRAM views and are estimates. Releases 1.0 and 1.1 are compared in
-:doc:`release_1_0` and :doc:`release_1_1`.
+:doc:`release_1_0` and :doc:`release_1_1`, and release 3.0's figures stand in the README and in
+:doc:`release_3_0`.
 
 .. list-table::
    :header-rows: 1
