@@ -11,8 +11,9 @@ detailed route, and F1 to F6 from the review of release 3.0's changes to frame t
 shift, the windows after a frame, frame numbers and the egress) before its layout. Every covering
 test and check named below was run on release 1.2 (commit eb0d80c) and passes,
 the ``ir`` check of R9 included (1.49% and 1.54%), and those of D1 to D9 on the compact derivative
-of commit 0623e8c (``runs/compact_2_0.rst``), and those of E1 to E8 on release 2.1, commit e4190da
-(``runs/compact_2_1.rst``). The records, those of earlier runs included, are in ``runs/``.
+of commit 0623e8c (``runs/compact_2_0.rst``), those of E1 to E8 on release 2.1, commit e4190da
+(``runs/compact_2_1.rst``), and those of F1 to F6 on release 3.0, commit 61a9737
+(``runs/release_3_0.rst``). The records, those of earlier runs included, are in ``runs/``.
 
 .. list-table::
    :header-rows: 1

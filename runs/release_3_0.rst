@@ -234,7 +234,8 @@ the block's settings and scripts unchanged since release 1.2 and the derivative'
 
 The abstracts are byte for byte those of releases 1.2 and 2.1, and the timing models committed at
 61a9737 equal the rebuilt ones (``rebuilt`` 4 of 4 on both). The sign-off's ``lock`` check found no
-lock beside the clone and was not applicable. Against releases 1.2 and 2.1 the block's workload
+lock beside the clone and was not applicable, and ``signoff lock`` in the working tree passed (none
+of the 12 locked files changed). Against releases 1.2 and 2.1 the block's workload
 power rose by 0.48 mW and the derivative's by 0.51 mW, and the block's placed cells by 1,126 (the
 synthesis by 822 cells, not broken down by unit). Scan shift passed through
 all 16 chains in both layouts (18,932 scan flops), and CI (``.ci/run`` with an empty home on a clean

@@ -7,8 +7,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests" / "unit"))
 
 import frame
+import listed
 
 BUILD = ROOT / "build" / "unit" / "frame" / "block_buffer"
 RTL = Path(os.environ.get("FDE_RTL", ROOT / "rtl"))
@@ -208,26 +210,7 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     build()
     cases = sorted((ROOT / "tests" / "cases").glob("frame_buffer_*.json"))
-    # A case with a "miss" entry is a listed failure: it is run and reported, and counts as failed only
-    # when it passes, so that its listing is revisited.
-    passed = 0
-    failed = 0
-    misses = 0
-    for path in cases:
-        miss = json.loads(path.read_text()).get("miss")
-        result = check_case(path)
-        if miss and not result:
-            print(f"  listed miss: {miss}")
-            misses += 1
-        elif miss:
-            print(f"  listed as a miss but passes: {miss}")
-            failed += 1
-        elif result:
-            passed += 1
-        else:
-            failed += 1
-    print(f"{passed} passed, {failed} failed, {misses} listed misses")
-    return 0 if failed == 0 and passed + misses == len(cases) else 1
+    return listed.tally(cases, check_case)
 
 
 if __name__ == "__main__":

@@ -91,6 +91,18 @@ def reaching(target):
     return value
 
 
+
+def symbol_words(chips, emit, start, end):
+    """the 16 input words of one symbol, two 8-bit chips each, flags on the last"""
+    words = []
+    for index in range(WORDS):
+        low = ((chips[2 * index][0] & 255) << 8) | (chips[2 * index][1] & 255)
+        high = ((chips[2 * index + 1][0] & 255) << 8) | (chips[2 * index + 1][1] & 255)
+        last = index == WORDS - 1
+        words.append(dict(valid=1, word=(high << 16) | low, last=int(last),
+                          emit=int(emit and last), start=int(start and last), end=int(end and last)))
+    return words
+
 def make_case(case, rng):
     """per-cycle inputs and the expected east port events"""
     inputs = []
@@ -123,12 +135,7 @@ def make_case(case, rng):
             emit = symbol > 0
             start = symbol == 1
             end = symbol == bits
-            for index in range(WORDS):
-                low = ((chips[2 * index][0] & 255) << 8) | (chips[2 * index][1] & 255)
-                high = ((chips[2 * index + 1][0] & 255) << 8) | (chips[2 * index + 1][1] & 255)
-                last = index == WORDS - 1
-                inputs.append(dict(valid=1, word=(high << 16) | low, last=int(last),
-                                   emit=int(emit and last), start=int(start and last), end=int(end and last)))
+            inputs += symbol_words(chips, emit, start, end)
             if emit:
                 expected.append(dict(cycle=len(inputs) - 1, valid=1, start=int(start), end=int(end),
                                      saturated=int(saturated(z, previous)), soft=soft_bit(z, previous)))
@@ -220,12 +227,7 @@ def standard_case(rng):
         emit = symbol > 0
         start = symbol == 1
         end = symbol == STANDARD_SYMBOLS
-        for index in range(WORDS):
-            low = ((chips[2 * index][0] & 255) << 8) | (chips[2 * index][1] & 255)
-            high = ((chips[2 * index + 1][0] & 255) << 8) | (chips[2 * index + 1][1] & 255)
-            last = index == WORDS - 1
-            inputs.append(dict(valid=1, word=(high << 16) | low, last=int(last),
-                               emit=int(emit and last), start=int(start and last), end=int(end and last)))
+        inputs += symbol_words(chips, emit, start, end)
         if emit:
             expected.append(dict(cycle=len(inputs) - 1, valid=1, start=int(start), end=int(end),
                                  saturated=int(saturated(z, previous)), soft=soft_bit(z, previous)))

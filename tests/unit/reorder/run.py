@@ -7,8 +7,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests" / "unit"))
 
 import frame
+import listed
 
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "unit" / "frame" / "reorder"
@@ -288,26 +290,7 @@ def main():
     latency = frame.chain_latency()
     build(latency)
     cases = sorted((ROOT / "tests" / "cases").glob("frame_reorder_*.json"))
-    # A case with a "miss" entry is a listed failure: it is run and reported, and counts as failed only
-    # when it passes, so that its listing is revisited.
-    passed = 0
-    failed = 0
-    misses = 0
-    for path in cases:
-        miss = json.loads(path.read_text()).get("miss")
-        result = check_case(path, latency)
-        if miss and not result:
-            print(f"  listed miss: {miss}")
-            misses += 1
-        elif miss:
-            print(f"  listed as a miss but passes: {miss}")
-            failed += 1
-        elif result:
-            passed += 1
-        else:
-            failed += 1
-    print(f"{passed} passed, {failed} failed, {misses} listed misses")
-    return 0 if failed == 0 and passed + misses == len(cases) else 1
+    return listed.tally(cases, lambda path: check_case(path, latency))
 
 
 if __name__ == "__main__":
