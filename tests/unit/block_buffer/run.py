@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests" / "unit"))
 
 import frame
-import listed
+import frame_cases
 
 BUILD = ROOT / "build" / "unit" / "frame" / "block_buffer"
 RTL = Path(os.environ.get("FDE_RTL", ROOT / "rtl"))
@@ -91,13 +91,7 @@ def rule_windows(case, stream, paths):
         if in_cycle[cef] <= last_drop:
             continue
 
-        # the shift counts when it comes after the cef start and before block 0's window ends
-        block_end = cef + frame.FIRST_WINDOW_PAIRS + 2 * frame.BLOCK_PAIRS - 1
-        shift = 0
-        for cycle, value in paths:
-            if in_cycle[cef] < cycle < in_cycle[min(block_end, len(in_cycle) - 1)] and (
-                    following == len(stream.cycles) or cycle < in_cycle[following]):
-                shift = value
+        block_end, shift = frame_cases.path_shift(frame, cef, following, paths, in_cycle, len(stream.cycles))
         last_symbol = reference + frame.SYMBOL_PAIRS * bits
         for block in range(bits // frame.SYMBOLS_PER_BLOCK + 1):
             end = block_end + frame.BLOCK_PAIRS * block + shift
@@ -210,7 +204,7 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     build()
     cases = sorted((ROOT / "tests" / "cases").glob("frame_buffer_*.json"))
-    return listed.tally(cases, check_case)
+    return frame_cases.tally(cases, check_case)
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests" / "unit"))
 
 import frame
-import listed
+import frame_cases
 
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "unit" / "frame" / "reorder"
@@ -128,12 +128,7 @@ def rule_frames(case, stream, paths, cycles):
         reference = cef + frame.CEF_PAIRS + frame.SYMBOL_PAIRS - 1
         if reference >= following:
             continue
-        block_end = cef + frame.FIRST_WINDOW_PAIRS + 2 * frame.BLOCK_PAIRS - 1
-        shift = 0
-        for cycle, value in paths:
-            if in_cycle[cef] < cycle < in_cycle[min(block_end, len(in_cycle) - 1)] and (
-                    following == len(stream.cycles) or cycle < in_cycle[following]):
-                shift = value
+        block_end, shift = frame_cases.path_shift(frame, cef, following, paths, in_cycle, len(stream.cycles))
         last_symbol = reference + frame.SYMBOL_PAIRS * bits
         count = bits
         if last_symbol >= len(stream.cycles) and following == len(stream.cycles):
@@ -290,7 +285,7 @@ def main():
     latency = frame.chain_latency()
     build(latency)
     cases = sorted((ROOT / "tests" / "cases").glob("frame_reorder_*.json"))
-    return listed.tally(cases, lambda path: check_case(path, latency))
+    return frame_cases.tally(cases, lambda path: check_case(path, latency))
 
 
 if __name__ == "__main__":

@@ -22,3 +22,15 @@ def tally(cases, check):
             failed += 1
     print(f"{passed} passed, {failed} failed, {misses} listed misses")
     return 0 if failed == 0 and passed + misses == len(cases) else 1
+
+
+def path_shift(frame, cef, following, paths, in_cycle, stream_length):
+    """the window shift of the frame that starts at pair cef: the last path pulse after its cef start,
+    before its block 0 window ends and before the next cef start"""
+    block_end = cef + frame.FIRST_WINDOW_PAIRS + 2 * frame.BLOCK_PAIRS - 1
+    shift = 0
+    for cycle, value in paths:
+        if in_cycle[cef] < cycle < in_cycle[min(block_end, len(in_cycle) - 1)] and (
+                following == stream_length or cycle < in_cycle[following]):
+            shift = value
+    return block_end, shift
