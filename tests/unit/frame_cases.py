@@ -24,6 +24,11 @@ def tally(cases, check):
     return 0 if failed == 0 and passed + misses == len(cases) else 1
 
 
+def path_cycles(case, cycles):
+    """path_valid pulses as (cycle, shift), given as a delay after a pair reaches the input register"""
+    return [(cycles[pair] + 1 + delay, shift) for pair, delay, shift in case.get("paths", [])]
+
+
 def path_shift(frame, cef, following, paths, in_cycle, stream_length):
     """the window shift of the frame that starts at pair cef: the last path pulse after its cef start,
     before its block 0 window ends and before the next cef start"""

@@ -32,11 +32,6 @@ def pair_value(pair):
     return pair % (1 << 23)
 
 
-def path_cycles(case, cycles):
-    """path_valid pulses as (cycle, shift), given as a delay after a pair reaches the input register"""
-    return [(cycles[pair] + 1 + delay, shift) for pair, delay, shift in case.get("paths", [])]
-
-
 def stimulus(case, cycles):
     total = cycles[-1] + TAIL_CYCLES
     words = [0] * total
@@ -46,7 +41,7 @@ def stimulus(case, cycles):
         words[cycle] &= ~(1 << 26)
     for cycle in case.get("start_cycles", []):
         words[cycle] |= 1 << 25
-    for cycle, shift in path_cycles(case, cycles):
+    for cycle, shift in frame_cases.path_cycles(case, cycles):
         words[cycle] |= 1 << 28 | shift << 29
     cef = {pair for pair in case["cef_pairs"]}
     for pair, cycle in enumerate(cycles):
@@ -57,7 +52,7 @@ def stimulus(case, cycles):
 def expected(case, cycles, total):
     stream = frame.accepted_stream(cycles, case["cef_pairs"], case.get("start_cycles", []),
                                    case.get("disabled_cycles", []))
-    frames, windows = frame.frame_grid(stream, case["frame_bits"], paths=path_cycles(case, cycles), until=total)
+    frames, windows = frame.frame_grid(stream, case["frame_bits"], paths=frame_cases.path_cycles(case, cycles), until=total)
     windows = [window for window in windows if window.start_cycle < total]
     symbols = []
     for state in frames:
@@ -131,7 +126,7 @@ def model_tag(window):
 def rule_failures(case, stream, seen_windows, cycles):
     """the kept windows in the rules' order, each with the frame's pairs where the reorder buffer keeps them"""
     failures = []
-    wanted = rule_windows(case, stream, path_cycles(case, cycles))
+    wanted = rule_windows(case, stream, frame_cases.path_cycles(case, cycles))
     after = max(stream.drops, default=-1) + frame.TAKE_CYCLES
     kept = [window for window in seen_windows if window["tag"][2] == 1 and window["cycle"] > after]
     if [window["tag"] for window in kept] != [tag for tag, first, last in wanted]:

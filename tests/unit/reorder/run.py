@@ -52,10 +52,10 @@ def stimulus(case, cycles):
         words[cycle] &= ~(1 << 27)
     for cycle in case.get("start_cycles", []):
         words[cycle] |= 1 << 26
-    lost = set(lost_cycles(case, cycles))
+    lost = set(lost_cycles(case))
     for cycle in break_cycles(case, cycles):
         words[cycle] |= 1 << 30
-    for cycle, shift in path_cycles(case, cycles):
+    for cycle, shift in frame_cases.path_cycles(case, cycles):
         words[cycle] |= 1 << 31 | shift << 32
     for cycle in lost:
         words[cycle] |= 1 << 29
@@ -66,15 +66,8 @@ def stimulus(case, cycles):
     return words
 
 
-def lost_cycles(case, cycles):
-    lost = [cycle for first, count in case.get("lost", []) for cycle in range(first, first + count)]
-
-    return lost
-
-
-def path_cycles(case, cycles):
-    """path_valid pulses as (cycle, shift), given as a delay after a pair reaches the input register"""
-    return [(cycles[pair] + 1 + delay, shift) for pair, delay, shift in case.get("paths", [])]
+def lost_cycles(case):
+    return [cycle for first, count in case.get("lost", []) for cycle in range(first, first + count)]
 
 
 def symbol_cycle(case, cycles, number, symbol):
@@ -90,8 +83,8 @@ def break_cycles(case, cycles):
 
 def expected(case, cycles, latency, total):
     stream = frame.accepted_stream(cycles, case["cef_pairs"], case.get("start_cycles", []),
-                                   case.get("disabled_cycles", []), lost_cycles(case, cycles))
-    frames, windows = frame.frame_grid(stream, case["frame_bits"], paths=path_cycles(case, cycles), latency=latency,
+                                   case.get("disabled_cycles", []), lost_cycles(case))
+    frames, windows = frame.frame_grid(stream, case["frame_bits"], paths=frame_cases.path_cycles(case, cycles), latency=latency,
                                        until=total)
     frame.schedule(frames, windows, stream, latency)
     words = []
@@ -148,7 +141,7 @@ def rule_frames(case, stream, paths, cycles):
 
 def rule_failures(case, stream, cycles, words_seen, aborts_seen):
     """each frame sends what the rules ask, ending on its last soft bit without an abort marker"""
-    wanted = rule_frames(case, stream, path_cycles(case, cycles), cycles)
+    wanted = rule_frames(case, stream, frame_cases.path_cycles(case, cycles), cycles)
     bursts = [word for word in words_seen if len(word) > 3]
     references = [word[0] for word in bursts if not word[3]]
     failures = []
