@@ -239,7 +239,7 @@ of the 12 locked files changed). Against releases 1.2 and 2.1 the block's worklo
 power rose by 0.48 mW and the derivative's by 0.51 mW, and the block's placed cells by 1,126 (the
 synthesis by 822 cells, not broken down by unit). Scan shift passed through
 all 16 chains in both layouts (18,932 scan flops), and CI (``.ci/run`` with an empty home on a clean
-clone) passed 9 of 9 steps on 61a9737 in 8 min 44 s and on 6bee5fa in 8 min 18 s.
+clone) passed 9 of 9 steps on 61a9737 in 8 min 44 s and on 097a23f in 8 min 33 s.
 
 Selected report lines are in ``release_3_0_excerpt.txt``. Not run: ``signoff run --release``, the
 placed drop study (``make ir-study``) and the power tables on the new layouts.
