@@ -237,8 +237,9 @@ circular wrap of the IFFT. The windows therefore follow the estimate by a shift 
 *p* = 0 for *d* up to 32 and *p* = (*d* - 31) / 2, rounded down, above it (16 at most). Window *w*
 covers chips H - 32 + 448 *w* + 2 *p* to H + 479 + 448 *w* + 2 *p*, and its indices 32 - 2 *p* to
 479 - 2 *p* are kept, which are the 448 chips of block *w* (symbols 14 *w* to 14 *w* + 13). The kept
-chips then end at least 32 chips before the wrap for any strongest path within the 64 estimated
-taps, and start at least 32 chips after the window's first chip for a path up to tap 32.
+chips then come from chips of the window itself, before the wrap, for any strongest path within
+the 64 estimated taps, and start at least 32 chips after the window's first chip for a path up to
+tap 32.
 
 The strongest path is the tap with the largest max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|) / 2 over the
 one's-complement magnitudes, the lower tap on a tie. The coefficient unit finds it in its first
@@ -280,9 +281,10 @@ A frame's last kept window and the windows after it do not wait for chips that n
 * Once the frame's last symbol has arrived and no chip has left the crossing FIFO for 16 cycles,
   the frame's kept windows still in progress run at once, kept, with whatever the block buffer
   holds after the last chip.
-* A CEF start after the frame's last symbol ends the kept window in progress at once. When the
-  shift has held the grid back so that the frame's last symbol lies in the next block, that block
-  runs as the old-grid window in progress, and also at once when the chips stop.
+* A CEF start after the frame's last symbol leaves the kept window in progress to run as the
+  old-grid window in progress. Only when the shift has held the grid back so that the frame's last
+  symbol lies in the next block does the CEF start end that window at once, and the next block then
+  runs as the old-grid window in progress, also at once when the chips stop.
 * When a kept window still needs windows after it and none is ready, the block buffer starts a
   dummy window (keep = 0, no data) once no chip has come for 16 cycles, or once the chain has been
   free for 64 cycles while no kept window is still to come. Each dummy window takes the place of
